@@ -15,8 +15,8 @@ processor write and read the tables and the virtual-fabric contexts.
 The block is flat, in IHP SG13G2, clocked at 137.5 MHz (HIGH) or 68.75 MHz
 (LOW), with full scan (SHIFT) on the same layout. This document is the
 specification of record. Port timing, the visible registers and the
-outcome of colliding requests are in the interface description
-(``interface.rst``). Chip-level obligations are in the integration notes.
+outcome of colliding requests are in the interface description.
+Chip-level obligations are in the integration notes.
 
 .. contents::
    :local:
@@ -36,8 +36,11 @@ both set on a one-beat frame, which never occurs because the smallest frame
 (24 header bytes and the CRC) takes two beats. ``in_empty`` on the end beat
 gives the number of unused 32-bit words at the top of the end beat (0 to
 3). Frames are whole words. The CRC word is the last word of every frame.
-``in_sof`` is valid on the start beat and ``in_eof`` on the end beat. The
-egress stream uses the same format.
+``in_sof``, ``in_port`` and ``in_cp`` are read on the start beat and
+``in_eof`` on the end beat. The egress stream uses the same format.
+``out_port`` carries the frame's ingress port, and ``out_sof``,
+``out_port`` and ``out_cp`` hold their values on every beat of the
+frame.
 
 .. list-table:: Delimiter codes
    :header-rows: 1
@@ -587,6 +590,9 @@ word, so a frame with n commands is 36 + 16n bytes long.
      - 0 to 3
      - data 15:0; a write sets the counter
 
+For tables 6 to 9 a raw write or read is the same as a plain one. Data bits
+above a field read as zero.
+
 A read returns the data in words 1 and 2 of the same command in the reply. A
 read of R2P or P2R passes the ECC decoder and returns the corrected data
 bits. A raw read returns the stored word. Reads happen as the frame passes,
@@ -614,7 +620,8 @@ read data and the status, with an invalid EOF.
 
 At most four commands are executed per frame. Opcode 0 returns status 0
 and does nothing. A command is only executed if its beat is a full beat
-before the end beat. The reply is the same frame with ``out_cp`` set, the
+before the end beat. A beat that is not, the end beat itself, is returned
+unchanged. The reply is the same frame with ``out_cp`` set, the
 status bytes and read data merged in, and a fresh CRC. Nothing else
 changes.
 
@@ -637,7 +644,10 @@ Counters
 
 A lookup is the header lookup of a frame or the lookup of one listed
 payload ID. Configuration reads are not counted. The counters are 16 bits,
-saturate at 0xFFFF and reset to zero.
+saturate at 0xFFFF and reset to zero. A counter read is made while the
+configuration frame passes the parse stage, so it may or may not include
+the frames ahead of it that are still in the engine. To read a settled
+value, send the configuration frame after the traffic has drained.
 
 Latency and throughput
 ======================

@@ -1,0 +1,252 @@
+========
+Clocking
+========
+
+The engine runs on one clock tree. Its root is a cell mux at the foot of
+the corridor, which passes ``eng_clk`` in HIGH and LOW and ``scan_clk`` in
+SHIFT. ``eng_clk`` comes from the rate mux, which gates ``pll_clk`` and
+``pll_div2_clk`` and combines the two gated clocks. All flip-flops and
+SRAMs of the engine hang on this tree, so the three modes share its
+skew and its insertion delay, and only the path from the clock pins to the
+root differs. The rate mux flip-flops and the reset synchronizers sit beside
+the muxes at the south edge.
+
+Rate mux
+========
+
+Each PLL clock passes a latch clock gate (``ifr_cell_gate``). The
+gate's enable comes from two flip-flops on the same clock, the first on
+the rising edge and the second on the falling edge. The enable therefore
+changes while the clock is low, when the gate's latch is open, and takes
+effect at the next rising edge without a glitch. The first flip-flop has
+half a period to settle (3.6 ns on ``pll_clk``) before the second samples
+it.
+
+A side asks for its clock only while the other side's enable is low:
+
+- fast request: ``rate_sel`` low and the slow enable low,
+- slow request: ``rate_sel`` high and the fast enable low.
+
+The running clock therefore stops, low, before the other one starts, and
+``eng_clk`` stays low between the two. The gated clocks are inverted and
+combined in a NAND2, which makes ``eng_clk`` the OR of the two.
+
+Reset sets the fast enable and clears the slow one, so ``eng_clk`` runs
+from ``pll_clk`` while the engine is still in reset. If ``rate_sel`` is high
+at that time, the mux then switches to ``pll_div2_clk`` in the ordinary way,
+while the engine is still in reset or initializing.
+
+Switch sequence
+---------------
+
+The specification allows 8 cycles of ``pll_div2_clk`` (116.4 ns) from a
+change of ``rate_sel`` until ``eng_clk`` runs from the new source. We count
+the worst case with each synchronizing flip-flop missing its first edge,
+so an asynchronous change takes up to two cycles to pass the first
+flip-flop. One slow cycle is two fast cycles.
+
+.. list-table:: HIGH to LOW (``rate_sel`` rises)
+   :header-rows: 1
+
+   * - step
+     - worst case
+     - slow cycles
+   * - the fast side's first flip-flop sees its request fall
+     - 2 fast cycles
+     - 1.0
+   * - the fast enable falls at the next falling edge, and the gated
+       ``pll_clk`` stops
+     - 0.5 fast cycle
+     - 0.25
+   * - the slow side's first flip-flop sees its request rise
+     - 2 slow cycles
+     - 2.0
+   * - the slow enable rises at the next falling edge
+     - 0.5 slow cycle
+     - 0.5
+   * - the first rising edge of ``eng_clk`` from ``pll_div2_clk``
+     - 0.5 slow cycle
+     - 0.5
+   * - total
+     -
+     - 4.25
+
+Going back, the slow side stops after at most 2.5 slow cycles, and the fast
+side starts after at most 3 fast cycles (1.5 slow cycles), 4.0 slow cycles
+in all. Both directions stay within the planned five slow cycles and leave
+at least three of the eight allowed. The rate-switch runs measure the
+actual figure, on RTL and on the final netlist, and neither has been run.
+
+Phase limit
+-----------
+
+No high or low phase of ``eng_clk`` may be shorter than 3.6 ns, measured
+at the rate mux output. The low phase of ``pll_clk`` is 3.636 ns, so only
+36 ps may be lost to the difference between the rising and falling delays
+of the gate and the combining cells.
+
+An OR2 would combine the gated clocks in one cell, but it delays its
+falling edge about 70 ps more than its rising edge. With the latch gate in
+front, the slow-corner estimate was 0.305 ns for the rising edge and
+0.358 ns for the falling edge. The low phase starts at the delayed falling
+edge and ends at the delayed rising edge, so it becomes
+3.636 - 0.358 + 0.305 = 3.583 ns, under the limit, and 3.527 ns after the
+test mux.
+
+With an inverter in front of a NAND2, each edge of ``eng_clk`` passes one
+rising and one falling transition. A rising output edge is an inverter fall
+followed by a NAND2 rise, and a falling output edge is an inverter rise
+followed by a NAND2 fall, so the differences largely cancel. The remaining
+distortion is to be measured in the rate-switch test on the final netlist
+with SDF delays. The test mux and the tree shorten the phase further, but
+the limit is defined at the rate mux output, and the cells behind it need
+far less (the SRAM's minimum clock pulse at the slow corner is 0.4 ns).
+
+Test mux and clock tree
+=======================
+
+A cell mux (``ifr_cell_mux2``) driven by ``scan_mode`` picks ``eng_clk`` or
+``scan_clk`` and drives the root of the tree. The engine's clock gates
+(``ifr_clock_gate``) take ``scan_en`` on their test enable, so all gated
+flip-flops shift in SHIFT.
+
+The insertion delay, from the clock pins to every flip-flop and SRAM, must
+stay at most 2.7 ns in HIGH and in LOW, because the neighbouring block's
+budget assumes it. The estimate is 2.4 to 2.5 ns, so one more level of
+clock gating would reach the limit. The skew target is 0.6 ns. Both
+figures are to be measured after the first clock tree.
+
+Resets
+======
+
+``rst_n`` is asserted asynchronously everywhere and released through a
+two-stage synchronizer in each clock domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - synchronizer clock
+     - resets
+   * - ``pll_clk``
+     - the fast side of the rate mux
+   * - ``pll_div2_clk``
+     - the slow side of the rate mux
+   * - tree root (``eng_clk`` in HIGH and LOW)
+     - the engine
+
+The rate mux leaves reset first, with the fast gate on, so ``eng_clk`` runs
+while the engine's synchronizer is still clearing. The engine then leaves
+reset and starts the initialization, which writes all 256 addresses of
+every macro.
+
+With ``scan_mode`` high, the engine's reset is ``rst_n`` itself, and both
+stages of each synchronizer are held cleared. The synchronizers and the
+rate mux flip-flops stay off the scan chains. When ``scan_mode`` falls the
+synchronizers still hold reset, so leaving test mode always passes through
+reset and reruns the initialization, about 260 cycles (an estimate). The
+test controller changes ``scan_mode`` only while ``scan_clk`` is low, so
+that the test mux never cuts a ``scan_clk`` pulse short.
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - case analysis
+     - clock at the root
+     - period (ns)
+     - setup uncertainty (ns)
+     - port budgets against
+   * - ``high``
+     - ``scan_mode`` 0, fast gate on, slow gate off
+     - ``eng_clk`` from ``pll_clk``
+     - 7.273
+     - 0.22
+     - ``eng_clk``, 2.909 ns
+   * - ``low``
+     - ``scan_mode`` 0, fast gate off, slow gate on
+     - ``eng_clk`` from ``pll_div2_clk``
+     - 14.545
+     - 0.44
+     - ``eng_clk``, 5.818 ns
+   * - ``shift``
+     - ``scan_mode`` 1, ``scan_en`` free
+     - ``scan_clk``
+     - 40.0
+     - 1.2
+     - ``scan_clk``, 16 ns
+
+Setup uncertainty is 3% of the period. Each mode also has 50 ps of hold
+uncertainty, a 5% derate for on-chip variation, and 0.3 ns of hold either
+way at the ports. ``rate_sel`` and ``rst_n`` are bounded by a maximum delay
+with no hold check. Timing is signed off at the slow corner (1.08 V,
+125 C), with hold also at the fast corner.
+
+SRAM timing
+===========
+
+The tightest paths of the block are at the SRAMs, and their figures come
+from the macros' slow-corner library. They are estimates until the first
+placed run times them.
+
+The clock-to-output of the macros is 5.1 to 5.45 ns at realistic slew. With
+the 5% derate, 5.45 ns becomes 5.72 ns. The 0.22 ns of setup uncertainty
+and about 0.23 ns of setup in the capture flip-flop bring the path to
+6.17 ns, which leaves about 1.1 ns of the 7.27 ns period for the wire from
+the pin and for the skew between the macro and its capture flip-flop. That
+is why each output bit is captured at its pin with no logic in between.
+
+On the input side, the address and data pins have negative setup, but at
+the slow corner they need about 0.85 ns (address) and 1.05 ns (data) of
+hold, which hold repair must provide. The memory and write enables need 0.3
+to 1.0 ns of setup. The address path runs combinationally from the parse
+register through the hash to the R2P pins, about 2.2 mm, and was estimated
+at about 5 ns. The enables cover the same distance with less logic.
+
+Latency and throughput
+======================
+
+A beat passes nine registers, from the ingress port register (IN) to
+the egress port register (OUT), eight edges apart.
+
+.. list-table:: Latency without backpressure or payload rewrite
+   :header-rows: 1
+
+   * - beat
+     - cycles from IN
+     - limit
+   * - first beat
+     - 8
+     - 9
+   * - last beat, frame keeps its length
+     - 8
+     - 11
+   * - last beat, frame grows by a beat
+     - 9
+     - 11
+   * - last beat, frame shrinks by a beat
+     - 7
+     - 11
+
+The extra beat of a growing frame travels in the slot behind it, one cycle
+after the end beat. A shrinking frame emits its last beat when the ingress
+beat before the end beat reaches the aligner, one cycle early.
+
+At 137.5 MHz a 16-byte beat a cycle is 2.2 GB/s. The group's 1.7 GB/s is
+the line rate of four 4GFC links (425 MB/s each), and each frame carries
+32 more bytes on the link than on the stream (SOF, EOF and six idle
+words). The shortest frame, 28 bytes, is thus 60 line bytes, and four links
+deliver at most 1.7 GB/s / 60 B = 28.3 million frames a second. The engine
+takes a two-beat frame in three cycles (two beats and a slot), which is
+137.5 MHz / 3 = 45.8 million frames a second.
+
+In general, with nothing stalling, a frame of n beats takes at most n + 1
+cycles and is at least 16 (n - 1) + 4 + 32 = 16n + 20 line bytes long, so
+the engine moves more than 16 line bytes a cycle, over 2.2 GB/s, at any
+frame length. In LOW the
+same count gives 1.1 GB/s against 850 MB/s for four 2GFC links. Frames
+with a rewrite template and configuration frames can stall the ingress,
+and the latency limits do not cover the frames behind them. The workload
+bench run measures the sustained rate, and it has not been run.

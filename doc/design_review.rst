@@ -1,0 +1,173 @@
+=============
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written, each time by
+working concrete cases through it and recomputing its budgets. The first
+review found R1 to R11. The second, run on the corrected plan, found S1 to
+S5. Each case below held for the plan it was found in, and each fix is
+part of the specification and the microarchitecture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - case
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+   * - R1
+     - Back-to-back two-beat frames A, B and C each gain a header. Growth is
+       known only at MT, so C's first beat is already inside when A's extra
+       beat takes the aligner, and it leaves 10 cycles after entering,
+       against 9.
+     - high
+     - A slot follows the end beat of every frame with fewer than two
+       extended headers, and ``in_ready`` drops for one cycle. S1 makes the
+       slot an occupied position.
+     - ``minframes`` (frames growing by 8 and 16 bytes, first beat at most
+       9 cycles)
+   * - R2
+     - Counted in stream bytes, two-beat frames give 32 B x 137.5 MHz / 3 =
+       1,467 MB/s, and 36-byte frames that grow give 1,237 MB/s, both under
+       1,700 MB/s.
+     - high
+     - No design change. The group's 1.7 GB/s is a line rate, so the figure
+       is counted in line bytes (frame plus 32) with a saturated ingress.
+       The engine takes 45.8 million two-beat frames a second against 28.3
+       million from four links.
+     - ``workload`` (throughput figure), ``minframes``
+   * - R3
+     - An RRQ without extended headers has its command code and originator
+       S_ID in beat 1. Its template arrives after beat 1 has left PA, so the
+       S_ID leaves untranslated.
+     - high
+     - The template actions are mirrored in flip-flops, and a rewrite
+       frame's command beat waits at PA until its template has been read.
+     - ``rewrite`` (IDs in beat 1 of LOGO, RRQ and ADISC under each header
+       combination)
+   * - R4
+     - An RSCN with eight pages looks up its last page after its first beat
+       has left translated with ``out_cp`` low, so a miss on that page can
+       no longer send the frame to the control processor unchanged.
+     - high
+     - The first beat waits until every listed result is known (at MT, see
+       S5). A list of more than eight IDs, or one that ends beyond frame
+       byte 95, takes the control processor action.
+     - ``rewrite`` (miss and double error on the last of eight IDs, nine
+       IDs, a list ending at byte 96)
+   * - R5
+     - ADISC's LS_ACC carries the responder's real ID where a PLOGI
+       accept carries its Port_Name. One template for code 0x02 is wrong for
+       one of them.
+     - medium
+     - Link-service replies and name-server responses go to the control
+       processor without a template. The engine keeps no exchange state.
+     - ``rewrite`` (LS_ACC and FS_ACC arrive at the control processor
+       unchanged)
+   * - R6
+     - Domain, area and index need 25 bits for a 24-bit proxy ID. Dropping
+       a bit sends a reply for D_ID bits 8:0 = 0x1A5 through the wrong P2R
+       entry to another device.
+     - high
+     - The proxy ID is the domain, the upper 7 bits of the area and the
+       9-bit index, so its low 9 bits are the P2R index.
+     - ``headers`` (proxy indices above 255 in both directions)
+   * - R7
+     - A five-beat configuration frame with one flipped bit committed its
+       P2R write before its CRC result was known, and the next frame was
+       misrouted.
+     - high
+     - Writes are held until the end beat passes the CRC and EOF checks, and
+       are committed before the next frame is looked up.
+     - ``config`` (bad CRC and EOFa leave the entries unchanged, reply with
+       an invalid EOF)
+   * - R8
+     - ``scan_mode`` falls after the last scan load with ``rst_n`` high. The
+       engine's reset then comes from a synchronizer stage that holds a
+       pattern bit, and the engine may run from the scan state.
+     - medium
+     - In test mode both synchronizer stages are held cleared and kept off
+       the chains. ``scan_mode`` changes only while ``scan_clk`` is low.
+     - scan shift simulation, which ends by leaving test mode and checks
+       ``out_valid`` and ``in_ready``
+   * - R9
+     - A reset with one frame half taken and another half sent. After the
+       initialization the first beat offered is a middle beat, and PA takes
+       payload bytes for D_ID and S_ID.
+     - medium
+     - The ingress drops beats up to the next ``in_start``. The buffer
+       manager drops an egress frame left open.
+     - ``reset`` (mid-traffic, a beat offered in the first cycle after
+       reset and after the initialization)
+   * - R10
+     - Two R2P macros and a 280 um corridor need 1,848.96 um of the 1,848 um
+       core, 41 um too many with 10 um halos. Channel A at 80 um had no cell
+       rows left with 40 um halos.
+     - high
+     - 10 um halos, a corridor of at most 239 um, channel A of about 100 um
+       and a 20 um gap between rows 2 and 3. The outline is redone from the
+       first synthesis.
+     - CI floorplan check and the first placed run
+   * - R11
+     - With an OR2 in the rate mux, rise and fall delays of 0.305 ns and
+       0.358 ns cut the 3.636 ns low phase of ``pll_clk`` to 3.583 ns, and
+       3.527 ns after the test mux.
+     - medium
+     - Inverters and a NAND2 with matched delays. The phase is checked at the
+       rate mux output.
+     - ``rate_switch``, and the rate-switch test on the final netlist with
+       SDF delays (not yet run)
+   * - S1
+     - With egress stalled, the end beat of frame A and the first beat of B
+       entered the pipeline in adjacent cycles, because backpressure closed
+       up the empty slot. A's extra beat then met B's first beat at the
+       aligner.
+     - high
+     - The slot is an occupied pipeline position created in the ingress port
+       register, which stalls and closing up cannot remove.
+     - ``backpressure`` (random ``out_ready`` with growing frames),
+       ``minframes``
+   * - S2
+     - Any device could write the tables with a frame carrying routing code
+       0xF.
+     - high
+     - The buffer manager sets ``in_cp`` only on control processor frames.
+       Without it such a frame writes nothing and goes to the control
+       processor as an exception.
+     - ``exceptions``
+   * - S3
+     - A frame shorter than its template's list hung the engine, with its
+       first beat waiting for results that never came, or took the next
+       frame's bytes as IDs.
+     - high
+     - When the end beat reaches the parse window with listed words still
+       missing, or a listed word is the CRC word, the list ends and the frame
+       takes the control processor action.
+     - ``rewrite``
+   * - S4
+     - The later frames of a multi-frame name-server reply were parsed as if
+       they began with a command code.
+     - medium
+     - Templates serve only frames whose SOF starts a sequence. Continuing
+       link-service and name-server frames go to the control processor.
+     - ``rewrite``
+   * - S5
+     - The first beat of a rewrite frame was changed at AL before its
+       destination was known, and with gaps in ``in_valid`` it could leave
+       before its action was known.
+     - high
+     - The first beat of a link-service or name-server frame waits at MT,
+       unchanged, until its action and every listed result are known.
+       Listed IDs are looked up from the parse window (PA and the next
+       beat), so beat 5 is reached while beats 1 to 4 wait behind the
+       first.
+     - ``rewrite`` (miss and double error on the last of eight IDs, in beat
+       5), ``backpressure`` (gaps in ``in_valid``)
+
+Names in code font are runs of the top-level testbench. A fix counts as
+shown when its run passes, and the results are kept with the run records.
+None of these runs had been made when this table was written. The
+rate-switch test on the final netlist needs the routed block and its SDF,
+so it comes last.

@@ -1,3 +1,9 @@
+// Table side of the engine. A request on lk_* drives the SRAM addresses in its
+// own cycle, the macros read at the next edge, and the words are captured,
+// corrected, then compared and merged with the contexts, so the result leaves
+// on res_* four cycles after the request. Nothing stalls this pipeline.
+// Configuration writes, the zero fill after reset and the template port share
+// the macros with it, and the beat path keeps them out of each other's cycles.
 module ifr_lookup
   import ifr_pkg::*;
 #(
@@ -43,4 +49,515 @@ module ifr_lookup
   input  logic            count_crc_error,
   input  logic            count_exception
 );
+  localparam logic [3:0] REASON_NONE          = 4'd0;
+  localparam logic [3:0] REASON_UNKNOWN_VF    = 4'd2;
+  localparam logic [3:0] REASON_NOT_PROXY     = 4'd3;
+  localparam logic [3:0] REASON_P2R_INVALID   = 4'd4;
+  localparam logic [3:0] REASON_UNKNOWN_DEST  = 4'd5;
+  localparam logic [3:0] REASON_R2P_MISS      = 4'd6;
+  localparam logic [3:0] REASON_UNCORRECTABLE = 4'd7;
+
+  // R2P entry fields used by the compare (data bits 56:11)
+  typedef struct packed {
+    logic        valid;
+    logic [11:0] vf_id;
+    logic [23:0] real_id;
+    logic [8:0]  proxy_index;
+  } r2p_entry_t;
+
+  // P2R entry fields used by the merge (data bits 40:4)
+  typedef struct packed {
+    logic        valid;
+    logic [11:0] dest_vf;
+    logic [23:0] real_id;
+  } p2r_entry_t;
+
+  // zero fill after reset
+  logic [7:0] init_address;
+  logic       filling;
+
+  ifr_init u_init (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .address (init_address),
+    .done    (init_done)
+  );
+
+  assign filling = !init_done;
+
+  // write words
+  logic [7:0]  write_address;
+  logic [63:0] write_data;
+  logic [63:0] r2p_encoded;
+  logic [47:0] p2r_encoded;
+  logic [63:0] r2p_write_word;
+  logic [47:0] p2r_write_word;
+
+  assign write_address = filling ? init_address : wr_address;
+  assign write_data = filling ? '0 : wr_data;
+
+  ifr_secded_encode #(
+    .DATA_WIDTH (57)
+  ) u_r2p_encode (
+    .data (write_data[56:0]),
+    .code (r2p_encoded)
+  );
+
+  ifr_secded_encode #(
+    .DATA_WIDTH (41)
+  ) u_p2r_encode (
+    .data (write_data[40:0]),
+    .code (p2r_encoded)
+  );
+
+  assign r2p_write_word = wr_raw ? write_data : r2p_encoded;
+  assign p2r_write_word = wr_raw ? write_data[47:0] : p2r_encoded;
+
+  // request decode
+  logic       lookup_request;
+  logic       config_request;
+  logic [7:0] port_address;
+
+  assign lookup_request = lk_valid && lk_kind != LK_CONFIG;
+  assign config_request = lk_valid && lk_kind == LK_CONFIG;
+  assign port_address = lk_valid ? lk_address : write_address;
+
+  // R2P banks
+  logic [3:0][7:0]  hash_address;
+  logic [3:0]       r2p_write;
+  logic [3:0]       r2p_read;
+  logic [3:0][7:0]  r2p_address;
+  logic [3:0][63:0] r2p_word;
+
+  ifr_hash u_hash (
+    .vf_id   (lk_vf),
+    .id      (lk_id),
+    .address (hash_address)
+  );
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_r2p_port
+    assign r2p_write[bank] = filling || (wr_valid && wr_table == TABLE_R2P0 + 4'(bank));
+    assign r2p_read[bank] = lookup_request || (config_request && lk_table == TABLE_R2P0 + 4'(bank));
+    assign r2p_address[bank] = lookup_request ? hash_address[bank] : port_address;
+  end
+
+  ifr_sram_r2p u_r2p0 (
+    .clk        (clk),
+    .write      (r2p_write[0]),
+    .read       (r2p_read[0]),
+    .address    (r2p_address[0]),
+    .write_data (r2p_write_word),
+    .read_data  (r2p_word[0])
+  );
+
+  ifr_sram_r2p u_r2p1 (
+    .clk        (clk),
+    .write      (r2p_write[1]),
+    .read       (r2p_read[1]),
+    .address    (r2p_address[1]),
+    .write_data (r2p_write_word),
+    .read_data  (r2p_word[1])
+  );
+
+  ifr_sram_r2p u_r2p2 (
+    .clk        (clk),
+    .write      (r2p_write[2]),
+    .read       (r2p_read[2]),
+    .address    (r2p_address[2]),
+    .write_data (r2p_write_word),
+    .read_data  (r2p_word[2])
+  );
+
+  ifr_sram_r2p u_r2p3 (
+    .clk        (clk),
+    .write      (r2p_write[3]),
+    .read       (r2p_read[3]),
+    .address    (r2p_address[3]),
+    .write_data (r2p_write_word),
+    .read_data  (r2p_word[3])
+  );
+
+  // P2R banks
+  logic             request_p2r_bank;
+  logic [1:0]       p2r_write;
+  logic [1:0]       p2r_read;
+  logic [7:0]       p2r_address;
+  logic [1:0][47:0] p2r_word;
+
+  assign request_p2r_bank = config_request ? lk_table[0] : lk_did[8];
+  assign p2r_address = lookup_request ? lk_did[7:0] : port_address;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_p2r_port
+    assign p2r_write[bank] = filling || (wr_valid && wr_table == TABLE_P2R0 + 4'(bank));
+    assign p2r_read[bank] = (lookup_request || (config_request && lk_table[3:1] == TABLE_P2R0[3:1]))
+                          && request_p2r_bank == 1'(bank);
+  end
+
+  ifr_sram_p2r u_p2r0 (
+    .clk        (clk),
+    .write      (p2r_write[0]),
+    .read       (p2r_read[0]),
+    .address    (p2r_address),
+    .write_data (p2r_write_word),
+    .read_data  (p2r_word[0])
+  );
+
+  ifr_sram_p2r u_p2r1 (
+    .clk        (clk),
+    .write      (p2r_write[1]),
+    .read       (p2r_read[1]),
+    .address    (p2r_address),
+    .write_data (p2r_write_word),
+    .read_data  (p2r_word[1])
+  );
+
+  // template macro and action flops
+  logic template_write;
+
+  assign template_write = wr_valid && wr_table == TABLE_TEMPLATE;
+
+  ifr_sram_template u_template (
+    .clk        (clk),
+    .write      (filling || template_write),
+    .read       (tp_valid || (config_request && lk_table == TABLE_TEMPLATE)),
+    .address    (tp_valid ? tp_index : port_address),
+    .write_data (write_data[31:0]),
+    .read_data  (tp_data)
+  );
+
+  ifr_template_actions u_actions (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .write         (template_write),
+    .write_address (wr_address),
+    .write_action  (wr_data[31:30]),
+    .read_address  (action_index),
+    .read_action   (action)
+  );
+
+  // port default VF_IDs
+  for (genvar port = 0; port < 4; port++) begin : g_port
+    logic gated_clk;
+
+    ifr_clock_gate u_port_gate (
+      .clk     (clk),
+      .enable  (wr_valid && wr_table == TABLE_PORT_VF && wr_address == 8'(port)),
+      .scan_en (scan_en),
+      .gclk    (gated_clk)
+    );
+
+    logic [11:0] stored;
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else begin
+        stored <= wr_data[11:0];
+      end
+    end
+
+    assign port_vf[port] = stored;
+  end
+
+  // contexts
+  logic [11:0]     rd_vf;
+  logic            ingress_found;
+  logic [7:0]      ingress_domain;
+  logic [6:0]      ingress_area;
+  logic [37:0]     context_read_fields;
+  p2r_entry_t      ec_p2r;
+  logic            egress_found;
+  egress_context_t egress_fields;
+
+  ifr_context #(
+    .VF_CONTEXTS (VF_CONTEXTS)
+  ) u_context (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .write          (wr_valid && wr_table == TABLE_CONTEXT),
+    .write_address  (wr_address),
+    .write_fields   ({wr_data[40:11], wr_data[7:0]}),
+    .read_address   (lk_address),
+    .read_fields    (context_read_fields),
+    .ingress_vf     (rd_vf),
+    .ingress_found  (ingress_found),
+    .ingress_domain (ingress_domain),
+    .ingress_area   (ingress_area),
+    .egress_vf      (ec_p2r.dest_vf),
+    .egress_found   (egress_found),
+    .egress         (egress_fields)
+  );
+
+  // counters
+  logic        ec_valid;
+  lookup_kind_t ec_kind;
+  logic        ec_any_single;
+  logic        ec_uncorrectable;
+  logic        ec_lookup;
+  logic [15:0] counter_read_data;
+
+  assign ec_lookup = ec_valid && ec_kind != LK_CONFIG;
+
+  ifr_counters u_counters (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .increment     ({count_exception, count_crc_error, ec_lookup && ec_uncorrectable, ec_lookup && ec_any_single}),
+    .write         (wr_valid && wr_table == TABLE_COUNTER),
+    .write_address (wr_address[1:0]),
+    .write_data    (wr_data[15:0]),
+    .read_address  (lk_address[1:0]),
+    .read_data     (counter_read_data)
+  );
+
+  // flop tables, sampled in the request cycle like the macros
+  logic [40:0] flop_read_data;
+
+  always_comb begin
+    case (lk_table)
+      TABLE_CONTEXT: flop_read_data = {context_read_fields[37:8], 3'b0, context_read_fields[7:0]};
+      TABLE_PORT_VF: flop_read_data = {29'b0, port_vf[lk_address[1:0]]};
+      default:       flop_read_data = {25'b0, counter_read_data};
+    endcase
+  end
+
+  // RD stage
+  logic         rd_valid;
+  lookup_kind_t rd_kind;
+  logic [2:0]   rd_tag;
+  logic [3:0]   rd_table;
+  logic         rd_raw;
+  logic         rd_p2r_bank;
+  logic [23:0]  rd_id;
+  logic [23:9]  rd_did;
+  logic [40:0]  rd_flop_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_valid <= 1'b0;
+    end else begin
+      rd_valid <= lk_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rd_kind <= lk_kind;
+    rd_tag <= lk_tag;
+    rd_table <= lk_table;
+    rd_raw <= lk_raw;
+    rd_p2r_bank <= request_p2r_bank;
+    rd_vf <= lk_vf;
+    rd_id <= lk_id;
+    rd_did <= lk_did[23:9];
+    rd_flop_data <= flop_read_data;
+  end
+
+  // ingress context and proxy check
+  logic rd_proxy;
+
+  assign rd_proxy = ingress_found && rd_did[23:16] == ingress_domain && rd_did[15:9] == ingress_area;
+
+  // CP stage, beside the macro output registers
+  logic         cp_valid;
+  lookup_kind_t cp_kind;
+  logic [2:0]   cp_tag;
+  logic [3:0]   cp_table;
+  logic         cp_raw;
+  logic         cp_p2r_bank;
+  logic [11:0]  cp_vf;
+  logic [23:0]  cp_id;
+  logic [40:0]  cp_flop_data;
+  logic         cp_ingress_found;
+  logic         cp_proxy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cp_valid <= 1'b0;
+    end else begin
+      cp_valid <= rd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cp_kind <= rd_kind;
+    cp_tag <= rd_tag;
+    cp_table <= rd_table;
+    cp_raw <= rd_raw;
+    cp_p2r_bank <= rd_p2r_bank;
+    cp_vf <= rd_vf;
+    cp_id <= rd_id;
+    cp_flop_data <= rd_flop_data;
+    cp_ingress_found <= ingress_found;
+    cp_proxy <= rd_proxy;
+  end
+
+  // SEC-DED correction
+  logic [3:0][56:0] r2p_data;
+  logic [3:0]       r2p_single;
+  logic [3:0]       r2p_double;
+  logic [47:0]      p2r_selected;
+  logic [40:0]      p2r_data;
+  logic             p2r_single;
+  logic             p2r_double;
+
+  r2p_entry_t [3:0] r2p_fields;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_r2p_decode
+    ifr_secded_decode #(
+      .DATA_WIDTH (57)
+    ) u_decode (
+      .code         (r2p_word[bank]),
+      .data         (r2p_data[bank]),
+      .single_error (r2p_single[bank]),
+      .double_error (r2p_double[bank])
+    );
+
+    assign r2p_fields[bank] = r2p_data[bank][56:11];
+  end
+
+  assign p2r_selected = cp_p2r_bank ? p2r_word[1] : p2r_word[0];
+
+  ifr_secded_decode #(
+    .DATA_WIDTH (41)
+  ) u_p2r_decode (
+    .code         (p2r_selected),
+    .data         (p2r_data),
+    .single_error (p2r_single),
+    .double_error (p2r_double)
+  );
+
+  // configuration read data
+  logic [63:0] read_data;
+  logic        read_double;
+
+  always_comb begin
+    read_data = {23'b0, cp_flop_data};
+    read_double = 1'b0;
+    if (cp_table <= TABLE_R2P3) begin
+      read_data = cp_raw ? r2p_word[cp_table[1:0]] : {7'b0, r2p_data[cp_table[1:0]]};
+      read_double = !cp_raw && r2p_double[cp_table[1:0]];
+    end else if (cp_table == TABLE_P2R0 || cp_table == TABLE_P2R1) begin
+      read_data = cp_raw ? {16'b0, p2r_selected} : {23'b0, p2r_data};
+      read_double = !cp_raw && p2r_double;
+    end else if (cp_table == TABLE_TEMPLATE) begin
+      read_data = {32'b0, tp_data};
+    end
+  end
+
+  // EC stage
+  logic         ec_ingress_found;
+  logic         ec_proxy;
+  logic [2:0]   ec_tag;
+  logic [11:0]  ec_vf;
+  logic [23:0]  ec_id;
+  r2p_entry_t [3:0] ec_r2p;
+  logic [63:0]  ec_read_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ec_valid <= 1'b0;
+    end else begin
+      ec_valid <= cp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ec_kind <= cp_kind;
+    ec_tag <= cp_tag;
+    ec_vf <= cp_vf;
+    ec_id <= cp_id;
+    ec_ingress_found <= cp_ingress_found;
+    ec_proxy <= cp_proxy;
+    ec_r2p <= r2p_fields;
+    ec_p2r <= p2r_data[40:4];
+    ec_any_single <= |{r2p_single, p2r_single};
+    ec_uncorrectable <= cp_kind == LK_CONFIG ? read_double : |{r2p_double, p2r_double};
+    ec_read_data <= read_data;
+  end
+
+  // bank compare, lowest hitting bank wins
+  logic [3:0] r2p_hit;
+  logic       r2p_any_hit;
+  logic [8:0] proxy_index;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_r2p_compare
+    assign r2p_hit[bank] = ec_r2p[bank].valid && ec_r2p[bank].vf_id == ec_vf && ec_r2p[bank].real_id == ec_id;
+  end
+
+  assign r2p_any_hit = |r2p_hit;
+
+  always_comb begin
+    if (r2p_hit[0]) begin
+      proxy_index = ec_r2p[0].proxy_index;
+    end else if (r2p_hit[1]) begin
+      proxy_index = ec_r2p[1].proxy_index;
+    end else if (r2p_hit[2]) begin
+      proxy_index = ec_r2p[2].proxy_index;
+    end else begin
+      proxy_index = ec_r2p[3].proxy_index;
+    end
+  end
+
+  // header decision
+  logic       forward;
+  logic [3:0] reason;
+
+  always_comb begin
+    forward = 1'b0;
+    if (!ec_ingress_found) begin
+      reason = REASON_UNKNOWN_VF;
+    end else if (!ec_proxy) begin
+      reason = REASON_NOT_PROXY;
+    end else if (ec_uncorrectable) begin
+      reason = REASON_UNCORRECTABLE;
+    end else if (!ec_p2r.valid) begin
+      reason = REASON_P2R_INVALID;
+    end else if (!egress_found) begin
+      reason = REASON_UNKNOWN_DEST;
+    end else if (!r2p_any_hit) begin
+      reason = REASON_R2P_MISS;
+    end else begin
+      forward = 1'b1;
+      reason = REASON_NONE;
+    end
+  end
+
+  // MT stage, the result registers
+  logic        payload_proxy;
+  logic        payload_hit;
+  logic [23:0] payload_value;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_valid <= 1'b0;
+    end else begin
+      res_valid <= ec_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    res_kind <= ec_kind;
+    res_tag <= ec_tag;
+    res_header.forward <= forward;
+    res_header.reason <= reason;
+    res_header.real_did <= ec_p2r.real_id;
+    res_header.proxy_sid <= {egress_fields.domain, egress_fields.area, proxy_index};
+    res_header.dest_vf <= ec_p2r.dest_vf;
+    res_header.ingress_vf <= ec_vf;
+    res_header.egress <= egress_fields;
+    payload_proxy <= ec_proxy;
+    payload_hit <= ec_proxy ? ec_p2r.valid : r2p_any_hit;
+    payload_value <= ec_proxy ? ec_p2r.real_id : {15'b0, proxy_index};
+    res_data <= ec_read_data;
+    res_uncorrectable <= ec_uncorrectable;
+  end
+
+  // The payload result shares the destination VF_ID and the error flag with
+  // the other result registers.
+  assign res_payload.proxy = payload_proxy;
+  assign res_payload.hit = payload_hit;
+  assign res_payload.uncorrectable = res_uncorrectable;
+  assign res_payload.dest_vf = res_header.dest_vf;
+  assign res_payload.value = payload_value;
 endmodule

@@ -1,0 +1,94 @@
+# Rodrigues-IFR (ifr_engine)
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN := ifr_engine
+BUILD ?= build/$(DESIGN)
+REPORTS := $(BUILD)/reports
+RUN := $(shell date +%Y%m%d-%H%M%S)
+LOGS := $(BUILD)/logs/$(RUN)
+MODES := high low shift
+
+# The RTL file list is kept in design.json, which sign-off reads as well.
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# ---------------------------------------------------------------------------
+# Physical flow
+# ---------------------------------------------------------------------------
+
+export FLOW_SETUP := flow/$(DESIGN)/setup.tcl
+export BUILD_DIR := $(BUILD)
+export SYNTH_NETLIST := $(BUILD)/synth.v
+export RTL_FILES
+OPENROAD := openroad -no_init -no_splash -threads 4 -exit
+
+.PHONY: synth floorplan place check-floorplan check-floorplan-negative FORCE
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+place: $(BUILD)/placed.odb
+
+# A stage's stamp holds the hashes of its inputs and is rewritten only when
+# they change, so a stage is redone after an edit and never after a touch.
+define stamp
+@mkdir -p $(REPORTS) $(LOGS)
+@ln -sfn $(RUN) $(BUILD)/logs/latest
+@sha256sum $(2) > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# $(call run,STAGE,COMMAND): the command with its log, and the log's tail on a failure
+define run
+@echo "$(1): log in $(LOGS)/$(1).log"
+@$(2) > $(LOGS)/$(1).log 2>&1 || (tail -n 30 $(LOGS)/$(1).log; exit 1)
+endef
+
+SYNTH_INPUTS := design.json $(RTL_FILES) flow/lib/synth.tcl $(FLOW_SETUP)
+FLOORPLAN_INPUTS := $(BUILD)/synth.v flow/$(DESIGN)/floorplan.tcl flow/lib/common.tcl $(FLOW_SETUP) \
+  constraints/high.sdc
+PLACE_INPUTS := $(BUILD)/floorplan.odb flow/lib/place.tcl flow/lib/timing.tcl flow/lib/image.tcl \
+  flow/lib/common.tcl $(FLOW_SETUP) $(MODES:%=constraints/%.sdc)
+
+$(BUILD)/synth.stamp: FORCE
+	$(call stamp,$@,$(SYNTH_INPUTS))
+
+$(BUILD)/floorplan.stamp: $(BUILD)/synth.v FORCE
+	$(call stamp,$@,$(FLOORPLAN_INPUTS))
+
+$(BUILD)/place.stamp: $(BUILD)/floorplan.odb FORCE
+	$(call stamp,$@,$(PLACE_INPUTS))
+
+$(BUILD)/synth.v: $(BUILD)/synth.stamp
+	$(call run,synth,yosys -c flow/lib/synth.tcl)
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
+	$(call run,floorplan,$(OPENROAD) flow/$(DESIGN)/floorplan.tcl)
+
+$(BUILD)/placed.odb: $(BUILD)/place.stamp
+	$(call run,place,$(OPENROAD) flow/lib/place.tcl)
+	@for mode in $(MODES); do \
+	  echo "timing $$mode: log in $(LOGS)/timing_$$mode.log"; \
+	  MODE=$$mode $(OPENROAD) flow/lib/timing.tcl > $(LOGS)/timing_$$mode.log 2>&1 \
+	    || (tail -n 30 $(LOGS)/timing_$$mode.log; exit 1); \
+	done
+	$(call run,image,env QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/lib/image.tcl)
+	@cat $(MODES:%=$(REPORTS)/timing_%.summary)
+
+check-floorplan: $(BUILD)/placed.odb
+	@mkdir -p $(LOGS)
+	PLACED_ODB=$(BUILD)/placed.odb FLOORPLAN_ODB=$(BUILD)/floorplan.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# The check must fail on a copy of the placed database with one R2P macro
+# turned back to R0.
+check-floorplan-negative: $(BUILD)/placed.odb
+	@mkdir -p $(LOGS) $(BUILD)/negative
+	echo 'source flow/lib/common.tcl; source $(FLOW_SETUP); read_db $(BUILD)/placed.odb; \
+	  [[ord::get_db_block] findInst [lindex [instances_of $$r2p_master] 0]] setOrient R0; \
+	  write_db $(BUILD)/negative/turned.odb' | openroad -no_init -no_splash > $(LOGS)/negative.log 2>&1
+	if PLACED_ODB=$(BUILD)/negative/turned.odb FLOORPLAN_ODB=$(BUILD)/floorplan.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl >> $(LOGS)/negative.log 2>&1; then \
+	  echo "check_floorplan passed a turned macro"; exit 1; fi
+	grep "FLOORPLAN MISS" $(LOGS)/negative.log

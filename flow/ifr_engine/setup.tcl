@@ -1,0 +1,97 @@
+# ifr_engine flow settings
+
+# Design
+set design ifr_engine
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set modes {high low shift}
+set main_mode high
+
+# Libraries
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set cell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set r2p_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set p2r_master RM_IHPSG13_1P_256x48_c2_bm_bist
+set template_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set macro_masters [list $r2p_master $p2r_master $template_master]
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+  lappend macro_lefs $kit/sg13g2_sram/lef/$master.lef
+  lappend macro_libs $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
+
+# Synthesis
+# Latch gates are for the RTL's own wrappers, and the delay cells are kept
+# for hold repair.
+set synth_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate4sd*}
+set synth_period_ps 7272
+set synth_driver sg13g2_buf_4
+set synth_load_ff 10
+# Area-oriented mapping gave faster logic than the default delay script on
+# this kit. Buffering is left to placement, which knows the wire lengths.
+set abc_script {+strash;dch;map,-B,0.9;topo;stime,-c;upsize,-c;dnsize,-c}
+set scan_flop sg13g2_sdfrbp_1
+set scan_enable_port scan_en
+# The rate mux and the reset synchronizers stay off the scan chains.
+set plain_flop_scope {u_clocking.*}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# Floorplan
+set core_utilization 0.52
+set core_aspect 1.5
+set core_margin_x 9.6
+set core_margin_y 7.56
+set macro_halo 10
+set channel_a_height 100
+set row_gap 20
+set corridor_max 239
+set datapath_band 250
+# Keep placement in the corridor beside the macro rows at half density, so
+# the clock trunk and the channel-to-control wires keep their tracks.
+set corridor_density 50
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# Pins
+set pin_layer Metal2
+set pin_width 0.24
+set pin_depth 0.96
+set south_pin_pitch 4.8
+
+# Power grid
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set macro_strap_layer Metal5
+set macro_strap_width 2.0
+set macro_strap_pitch 40.0
+set macro_strap_offset 5.0
+
+# Placement
+set place_density 0.60
+set tie_separation 5
+
+# Routing
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Estimated parasitics, per um of minimum-width wire and per cut
+set layer_rc {
+  Metal1 8.54576e-03 1.6e-04
+  Metal2 2.53519e-03 1.69121e-04
+  Metal3 1.54329e-03 1.82832e-04
+  Metal4 6.31424e-04 1.66454e-04
+  Metal5 6.84051e-04 8.57431e-05
+}
+set via_resistance {Via1 2.0e-3 Via2 2.0e-3 Via3 2.0e-3 Via4 2.0e-3 TopVia1 0.4e-3 TopVia2 0.22e-3}
+set signal_wire_rc {2.07259e-03 1.73072e-04}
+set clock_wire_rc {2.48603e-03 1.44812e-04}

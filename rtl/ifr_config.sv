@@ -1,0 +1,252 @@
+// Configuration frame commands, replies and held writes.
+// Beats 2 to 5 of a configuration frame, when they are full beats before the end
+// beat, each carry one command. A command is decoded while its beat is the next
+// beat, its status goes into the reply as the beat enters PA, and a read is issued
+// on the table port while the beat waits in PA. Writes wait in a four-entry buffer
+// until the end beat's CRC result is known, and a good frame with EOFn or EOFt
+// commits them in command order, one a cycle, while the next frame waits at PA.
+module ifr_config
+  import ifr_pkg::*;
+#(
+  parameter int VF_CONTEXTS = 32
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+
+  input  logic                      next_valid,
+  input  entry_t                    next,
+  input  logic                      next_take,
+  input  logic [2:0]                next_index,
+  input  logic                      frame_config,
+  input  logic                      frames_ahead,
+  output logic                      hold_pa,
+
+  input  logic                      crc_valid,
+  input  logic                      crc_bad,
+  output logic                      commit_busy,
+
+  output logic                      config_request,
+  output logic [3:0]                config_table,
+  output logic [7:0]                config_address,
+  output logic                      config_raw,
+  output logic [1:0]                config_tag,
+
+  input  logic                      res_valid,
+  input  lookup_kind_t              res_kind,
+  input  logic [2:0]                res_tag,
+  input  logic [63:0]               res_data,
+  input  logic                      res_uncorrectable,
+
+  output logic                      wr_valid,
+  output logic [3:0]                wr_table,
+  output logic [7:0]                wr_address,
+  output logic                      wr_raw,
+  output logic [63:0]               wr_data,
+
+  output reply_t [MAX_COMMANDS-1:0] replies
+);
+  // command decode on the next beat
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0][7:0] command_byte;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0]       opcode;
+  logic [3:0]       table_number;
+  logic [7:0]       address;
+  logic [63:0]      command_data;
+  logic             command;
+  logic [1:0]       slot;
+  logic             address_ok;
+  logic [7:0]       status;
+  logic             is_read;
+  logic             is_write;
+
+  assign command_byte = next.beat.data;
+  assign opcode       = command_byte[0][7:4];
+  assign table_number = command_byte[0][3:0];
+  assign address      = command_byte[3];
+  assign command_data = {command_byte[4], command_byte[5], command_byte[6], command_byte[7],
+                         command_byte[8], command_byte[9], command_byte[10], command_byte[11]};
+
+  assign command = next_valid && !next.slot && !next.beat.first && !next.beat.last && frame_config
+                && next_index >= 3'd2 && next_index <= 3'd5;
+  assign slot    = 2'(next_index - 3'd2);
+
+  always_comb begin
+    if (table_number <= TABLE_TEMPLATE) begin
+      address_ok = 1'b1;
+    end else if (table_number == TABLE_CONTEXT) begin
+      address_ok = 32'(address) < VF_CONTEXTS;
+    end else begin
+      address_ok = address < 8'd4;
+    end
+  end
+
+  always_comb begin
+    if (opcode == OP_NONE) begin
+      status = STATUS_DONE;
+    end else if (opcode > OP_RAW_READ || table_number > TABLE_COUNTER) begin
+      status = STATUS_BAD_OP;
+    end else if (!address_ok) begin
+      status = STATUS_BAD_ADDR;
+    end else begin
+      status = STATUS_DONE;
+    end
+  end
+
+  assign is_read  = status == STATUS_DONE && (opcode == OP_READ || opcode == OP_RAW_READ);
+  assign is_write = status == STATUS_DONE && (opcode == OP_WRITE || opcode == OP_RAW_WRITE);
+
+  // read request from PA
+  logic read_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending   <= 1'b0;
+      config_table   <= 4'd0;
+      config_address <= 8'd0;
+      config_raw     <= 1'b0;
+      config_tag     <= 2'd0;
+    end else if (next_take) begin
+      read_pending   <= command && is_read;
+      config_table   <= table_number;
+      config_address <= address;
+      config_raw     <= opcode == OP_RAW_READ;
+      config_tag     <= slot;
+    end else if (config_request) begin
+      read_pending <= 1'b0;
+    end
+  end
+
+  // An exception is counted only as the frame's first beat leaves MT, so a counter
+  // read waits at PA until every frame ahead, and its own first beat, has left MT.
+  assign config_request = read_pending && !(config_table == TABLE_COUNTER && frames_ahead);
+  assign hold_pa        = read_pending && !config_request;
+
+  // replies
+  logic [MAX_COMMANDS-1:0] ecc_checked;
+  reply_t [MAX_COMMANDS-1:0] reply_held;
+  logic   [MAX_COMMANDS-1:0] read_return;
+
+  always_comb begin
+    for (int k = 0; k < MAX_COMMANDS; k++) begin
+      read_return[k] = res_valid && res_kind == LK_CONFIG && res_tag == 3'(k);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reply_held  <= '0;
+      ecc_checked <= '0;
+    end else begin
+      for (int k = 0; k < MAX_COMMANDS; k++) begin
+        if (next_take && command && slot == 2'(k)) begin
+          reply_held[k].status   <= status;
+          reply_held[k].has_data <= is_read;
+          ecc_checked[k]         <= opcode == OP_READ && table_number <= TABLE_P2R1;
+        end else if (read_return[k]) begin
+          reply_held[k].data <= res_data;
+          if (ecc_checked[k] && res_uncorrectable) begin
+            reply_held[k].status <= STATUS_ECC_ERROR;
+          end
+        end
+      end
+    end
+  end
+
+  // Read data returns in the cycle its command beat can first be at MT, where the
+  // aligner merges it, so it is passed on directly as well as stored.
+  always_comb begin
+    for (int k = 0; k < MAX_COMMANDS; k++) begin
+      replies[k] = reply_held[k];
+      if (read_return[k]) begin
+        replies[k].data = res_data;
+        if (ecc_checked[k] && res_uncorrectable) begin
+          replies[k].status = STATUS_ECC_ERROR;
+        end
+      end
+    end
+  end
+
+  // held writes
+  logic [MAX_COMMANDS-1:0] write_valid;
+  logic [MAX_COMMANDS-1:0][3:0]  write_table;
+  logic [MAX_COMMANDS-1:0][7:0]  write_address;
+  logic [MAX_COMMANDS-1:0]       write_raw;
+  logic [MAX_COMMANDS-1:0][63:0] write_data;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < MAX_COMMANDS; k++) begin
+      if (next_take && command && slot == 2'(k)) begin
+        write_table[k]   <= table_number;
+        write_address[k] <= address;
+        write_raw[k]     <= opcode == OP_RAW_WRITE;
+        write_data[k]    <= command_data;
+      end
+    end
+  end
+
+  // commit after the CRC result of the end beat
+  logic                    pending;
+  logic                    committing;
+  logic                    eof_good;
+  logic [1:0]              commit_slot;
+  logic [MAX_COMMANDS-1:0] commit_mask;
+  logic                    end_of_config;
+
+  assign end_of_config = next_take && !next.slot && !next.beat.first && next.beat.last && frame_config;
+
+  always_comb begin
+    commit_slot = 2'd0;
+    for (int k = MAX_COMMANDS - 1; k >= 0; k--) begin
+      if (write_valid[k]) begin
+        commit_slot = 2'(k);
+      end
+    end
+  end
+
+  always_comb begin
+    commit_mask = '0;
+    commit_mask[commit_slot] = 1'b1;
+  end
+
+  assign wr_valid   = committing;
+  assign wr_table   = write_table[commit_slot];
+  assign wr_address = write_address[commit_slot];
+  assign wr_raw     = write_raw[commit_slot];
+  assign wr_data    = write_data[commit_slot];
+
+  // The CRC results come in frame order, two cycles after each end beat enters
+  // PA. The frame ahead of a configuration frame has its result back before
+  // pending is set, so the first result seen while pending is this frame's own.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= '0;
+      pending     <= 1'b0;
+      committing  <= 1'b0;
+      eof_good    <= 1'b0;
+    end else begin
+      if (next_take && command) begin
+        write_valid[slot] <= is_write;
+      end else if (pending && crc_valid && (crc_bad || !eof_good)) begin
+        write_valid <= '0;
+      end else if (committing) begin
+        write_valid <= write_valid & ~commit_mask;
+      end
+
+      if (end_of_config && write_valid != '0) begin
+        pending  <= 1'b1;
+        eof_good <= next.beat.eof == EOF_N || next.beat.eof == EOF_T;
+      end else if (pending && crc_valid) begin
+        pending <= 1'b0;
+      end
+
+      if (pending && crc_valid && !crc_bad && eof_good) begin
+        committing <= 1'b1;
+      end else if (committing && (write_valid & ~commit_mask) == '0) begin
+        committing <= 1'b0;
+      end
+    end
+  end
+
+  assign commit_busy = pending || committing;
+endmodule

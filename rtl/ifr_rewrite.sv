@@ -1,0 +1,401 @@
+// Payload rewrite of link-service and name-server requests.
+// The command code is taken while its beat is the next beat, and the template
+// action flops give the action at once. A rewrite template is then read, the frame
+// waiting at PA from its first payload beat, and its listed words are walked in
+// order with one listed-ID lookup a cycle from the parse window. The results come
+// back into a queue that belongs to one frame until its first beat leaves MT.
+module ifr_rewrite
+  import ifr_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  input  logic                        next_valid,
+  input  entry_t                      next,
+  input  logic [2:0]                  next_index,
+  input  logic                        pa_valid,
+  input  entry_t                      pa,
+  input  logic [2:0]                  pa_index,
+  input  logic                        end_taken,
+
+  input  logic                        accept,
+  input  logic                        frame_candidate,
+  input  logic                        frame_name_server,
+  input  logic [1:0]                  frame_old_ext,
+
+  output logic                        hold_pa,
+
+  output logic [7:0]                  action_index,
+  input  logic [1:0]                  action,
+  output logic                        tp_valid,
+  output logic [7:0]                  tp_index,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]                 tp_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                        wr_valid,
+
+  output logic                        listed_request,
+  output logic [23:0]                 listed_id,
+  output logic [2:0]                  listed_tag,
+
+  input  logic                        res_valid,
+  input  lookup_kind_t                res_kind,
+  input  logic [2:0]                  res_tag,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  header_result_t              res_header,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  payload_result_t             res_payload,
+
+  output logic                        outcome_push,
+  output logic                        outcome_cp,
+  output logic                        outcome_walked,
+  output logic [3:0]                  outcome_count,
+  output listed_id_t [MAX_LISTED-1:0] listed,
+  output logic [MAX_LISTED-1:0]       listed_fail,
+  output logic [3:0]                  results_in,
+  input  logic                        release_queue
+);
+  typedef enum logic [2:0] {
+    IDLE,
+    CODE,
+    TEMPLATE,
+    WAIT,
+    DECODE,
+    WALK
+  } state_t;
+
+  state_t state;
+
+  // where the command code lies
+  logic [2:0] code_beat;
+  logic       code_upper;
+  logic [2:0] payload_beat;
+
+  always_comb begin
+    case ({frame_name_server, frame_old_ext})
+      3'b0_00: begin
+        code_beat    = 3'd1;
+        code_upper   = 1'b1;
+        payload_beat = 3'd1;
+      end
+      3'b0_01: begin
+        code_beat    = 3'd2;
+        code_upper   = 1'b0;
+        payload_beat = 3'd2;
+      end
+      3'b1_00: begin
+        code_beat    = 3'd2;
+        code_upper   = 1'b0;
+        payload_beat = 3'd1;
+      end
+      3'b1_01: begin
+        code_beat    = 3'd2;
+        code_upper   = 1'b1;
+        payload_beat = 3'd2;
+      end
+      3'b1_10: begin
+        code_beat    = 3'd3;
+        code_upper   = 1'b0;
+        payload_beat = 3'd2;
+      end
+      default: begin
+        code_beat    = 3'd2;
+        code_upper   = 1'b1;
+        payload_beat = 3'd2;
+      end
+    endcase
+  end
+
+  // command code from the next beat
+  logic [15:0][7:0] next_byte;
+  logic [7:0]       code_high;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0]       code_low;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic             next_in_frame;
+  logic             code_here;
+  logic             code_missing;
+  logic             response;
+
+  assign next_byte     = next.beat.data;
+  assign code_high     = code_upper ? next_byte[8] : next_byte[0];
+  assign code_low      = code_upper ? next_byte[9] : next_byte[1];
+  assign next_in_frame = next_valid && !next.slot && !next.beat.first && !end_taken;
+
+  assign code_here = (state == CODE || (accept && frame_candidate))
+                  && next_in_frame
+                  && next_index == code_beat;
+
+  // The code word is the CRC word or lies beyond it in a frame that is too short.
+  assign code_missing = next.beat.last && ({1'b0, code_upper, 1'b0} + {1'b0, next.beat.empty}) >= 3'd3;
+  assign response     = frame_name_server && code_high[7];
+
+  always_comb begin
+    if (frame_name_server) begin
+      action_index = {1'b1, code_high[1:0] ^ code_low[6:5], code_low[4:0]};
+    end else begin
+      action_index = {1'b0, code_high[6:0]};
+    end
+  end
+
+  // template read
+  logic       queue_owned;
+  logic [7:0] template_index;
+
+  assign tp_valid = state == TEMPLATE && !wr_valid && !queue_owned;
+  assign tp_index = template_index;
+
+  // template decode
+  logic [4:0] offset;
+  logic [3:0] stride;
+  logic [3:0] count;
+  logic [5:0] first_word;
+  logic [2:0] count_less_one;
+  logic [6:0] span;
+  logic [6:0] last_word;
+  logic       list_too_long;
+
+  assign offset        = tp_data[28:24];
+  assign stride        = tp_data[23:20];
+  assign count         = tp_data[19:16];
+  assign count_less_one = 3'(count - 4'd1);
+  assign first_word    = {3'd0, frame_old_ext, 1'b0} + 6'd6 + {1'b0, offset};
+  assign span          = {4'd0, count_less_one} * {3'd0, stride};
+  assign last_word     = {1'b0, first_word} + span;
+  assign list_too_long = count > 4'd8 || (stride == 4'd0 && count > 4'd1) || last_word > 7'd23;
+
+  // listed-word walk
+  logic [4:0] word;
+  logic [5:0] next_word;
+  logic [3:0] step;
+  logic [3:0] remaining;
+  logic [2:0] issued;
+  logic [2:0] word_beat;
+  logic       in_pa;
+  logic       in_next;
+  logic       beyond_pa;
+  logic       beyond_next;
+  logic       walk_issue;
+  logic       walk_cut;
+  logic       same_beat_next;
+  logic [15:0][7:0] pa_byte;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0][7:0] window_byte;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign word_beat   = word[4:2];
+  assign in_pa       = state == WALK && pa_valid && !pa.slot && word_beat == pa_index;
+  assign in_next     = state == WALK && next_in_frame && word_beat == next_index;
+  assign beyond_pa   = pa.beat.last && ({1'b0, word[1:0]} + {1'b0, pa.beat.empty}) >= 3'd3;
+  assign beyond_next = next.beat.last && ({1'b0, word[1:0]} + {1'b0, next.beat.empty}) >= 3'd3;
+
+  // The list ends with the control-processor action when a listed word is the CRC
+  // word or would lie in a beat after the end beat.
+  assign walk_cut   = (in_pa && beyond_pa)
+                   || (in_next && beyond_next)
+                   || (state == WALK && end_taken && word_beat > pa_index);
+  assign walk_issue = (in_pa && !beyond_pa) || (in_next && !beyond_next);
+
+  assign same_beat_next = next_word[5:2] == {1'b0, word_beat};
+
+  assign pa_byte     = pa.beat.data;
+  assign window_byte = word_beat == pa_index ? pa_byte : next_byte;
+
+  always_comb begin
+    case (word[1:0])
+      2'd0:    listed_id = {window_byte[1], window_byte[2], window_byte[3]};
+      2'd1:    listed_id = {window_byte[5], window_byte[6], window_byte[7]};
+      2'd2:    listed_id = {window_byte[9], window_byte[10], window_byte[11]};
+      default: listed_id = {window_byte[13], window_byte[14], window_byte[15]};
+    endcase
+  end
+
+  assign listed_request = walk_issue;
+  assign listed_tag     = issued;
+
+  // PA holds from the first payload beat until the walk has started, and then
+  // while a listed word in the PA beat is still to be issued.
+  logic waiting;
+
+  assign waiting = state == CODE || state == TEMPLATE || state == WAIT || state == DECODE;
+  assign hold_pa = (waiting && pa_valid && !pa.slot && pa_index >= payload_beat)
+                || (in_pa && !beyond_pa && remaining != 4'd1 && same_beat_next);
+
+  // frame resolution
+  logic       resolve;
+  logic       resolve_cp;
+  logic       resolve_walked;
+  logic [3:0] resolve_count;
+  logic       pa_end;
+
+  assign pa_end = pa_valid && !pa.slot && pa.beat.last;
+
+  always_comb begin
+    resolve        = 1'b0;
+    resolve_cp     = 1'b0;
+    resolve_walked = 1'b0;
+    resolve_count  = {1'b0, issued};
+    if (code_here) begin
+      resolve    = code_missing || response || action != ACTION_REWRITE;
+      resolve_cp = code_missing || response || action != ACTION_PASS;
+    end else if (state == CODE && pa_end) begin
+      resolve    = 1'b1;
+      resolve_cp = 1'b1;
+    end else if (state == DECODE) begin
+      resolve    = count == 4'd0 || list_too_long;
+      resolve_cp = list_too_long;
+    end else if (state == WALK) begin
+      resolve        = walk_cut || (walk_issue && remaining == 4'd1);
+      resolve_cp     = walk_cut;
+      resolve_walked = 1'b1;
+      if (!walk_cut) begin
+        resolve_count = {1'b0, issued} + 4'd1;
+      end
+    end
+  end
+
+  // state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state          <= IDLE;
+      template_index <= 8'd0;
+    end else begin
+      if (code_here) begin
+        template_index <= action_index;
+      end
+
+      if (resolve) begin
+        state <= IDLE;
+      end else if (code_here) begin
+        state <= TEMPLATE;
+      end else if (accept) begin
+        state <= frame_candidate ? CODE : IDLE;
+      end else begin
+        case (state)
+          TEMPLATE: begin
+            if (tp_valid) begin
+              state <= WAIT;
+            end
+          end
+          WAIT: begin
+            state <= DECODE;
+          end
+          DECODE: begin
+            state <= WALK;
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  // walk position
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word      <= 5'd0;
+      next_word <= 6'd0;
+      step      <= 4'd0;
+      remaining <= 4'd0;
+      issued    <= 3'd0;
+    end else if (state == DECODE) begin
+      word      <= first_word[4:0];
+      next_word <= first_word + {2'd0, stride};
+      step      <= stride;
+      remaining <= count;
+      issued    <= 3'd0;
+    end else if (walk_issue) begin
+      word      <= next_word[4:0];
+      next_word <= next_word + {2'd0, step};
+      remaining <= remaining - 4'd1;
+      issued    <= issued + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      outcome_push   <= 1'b0;
+      outcome_cp     <= 1'b0;
+      outcome_walked <= 1'b0;
+      outcome_count  <= 4'd0;
+    end else begin
+      outcome_push <= resolve;
+      if (resolve) begin
+        outcome_cp     <= resolve_cp;
+        outcome_walked <= resolve_walked;
+        outcome_count  <= resolve_count;
+      end
+    end
+  end
+
+  // egress fields of the walking frame, from its header result
+  logic [11:0] frame_dest_vf;
+  logic [7:0]  egress_domain;
+  logic [6:0]  egress_area;
+
+  always_ff @(posedge clk) begin
+    if (res_valid && res_kind == LK_HEADER) begin
+      frame_dest_vf <= res_header.dest_vf;
+      egress_domain <= res_header.egress.domain;
+      egress_area   <= res_header.egress.area;
+    end
+  end
+
+  // result queue
+  logic [MAX_LISTED-1:0] received;
+  logic                  payload_return;
+  logic                  payload_fail;
+  logic [23:0]           payload_id;
+
+  assign payload_return = res_valid && res_kind == LK_PAYLOAD;
+  assign payload_fail   = !res_payload.hit
+                       || res_payload.uncorrectable
+                       || (res_payload.proxy && res_payload.dest_vf != frame_dest_vf);
+  assign payload_id     = res_payload.proxy ? res_payload.value
+                                            : {egress_domain, egress_area, res_payload.value[8:0]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_owned <= 1'b0;
+      received    <= '0;
+      results_in  <= 4'd0;
+    end else begin
+      if (release_queue) begin
+        queue_owned <= 1'b0;
+      end else if (state == DECODE && !resolve) begin
+        queue_owned <= 1'b1;
+      end
+
+      if (release_queue) begin
+        received   <= '0;
+        results_in <= 4'd0;
+      end else if (payload_return) begin
+        received[res_tag] <= 1'b1;
+        results_in        <= results_in + 4'd1;
+      end
+    end
+  end
+
+  logic [MAX_LISTED-1:0][4:0]  listed_body_word;
+  logic [MAX_LISTED-1:0][23:0] listed_new_id;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < MAX_LISTED; k++) begin
+      if (walk_issue && issued == 3'(k)) begin
+        listed_body_word[k] <= word - {2'd0, frame_old_ext, 1'b0};
+      end
+      if (payload_return && res_tag == 3'(k)) begin
+        listed_new_id[k] <= payload_id;
+        listed_fail[k]   <= payload_fail;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < MAX_LISTED; k++) begin
+      listed[k].valid     = received[k];
+      listed[k].body_word = listed_body_word[k];
+      listed[k].id        = listed_new_id[k];
+    end
+  end
+endmodule

@@ -1,7 +1,8 @@
 // Virtual-fabric contexts in flops, with a configuration read port and two
-// VF_ID compare ports. Each compare port returns the lowest-numbered valid
-// context whose VF_ID matches, or found low and zero fields when none does.
-// Every context sits behind its own clock gate, opened only for its write.
+// VF_ID compare ports. A compare port returns the fields of the lowest-numbered
+// valid context with the VF_ID it is given, through a tree of 2:1 selections
+// rather than a priority chain. Every context has its own clock gate, opened
+// only for a write to it.
 module ifr_context
   import ifr_pkg::*;
 #(
@@ -37,7 +38,8 @@ module ifr_context
 
   // storage
   for (genvar index = 0; index < VF_CONTEXTS; index++) begin : g_context
-    logic gated_clk;
+    logic     gated_clk;
+    context_t stored;
 
     ifr_clock_gate u_context_gate (
       .clk     (clk),
@@ -45,8 +47,6 @@ module ifr_context
       .scan_en (scan_en),
       .gclk    (gated_clk)
     );
-
-    context_t stored;
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -76,30 +76,32 @@ module ifr_context
     assign egress_match[index] = contexts[index].valid && contexts[index].vf_id == egress_vf;
   end
 
-  // lowest match only
-  logic [VF_CONTEXTS-1:0] ingress_first;
-  logic [VF_CONTEXTS-1:0] egress_first;
+  // lowest match
+  logic [VF_CONTEXTS-1:0][14:0]                        proxy_fields;
+  logic [VF_CONTEXTS-1:0][$bits(egress_context_t)-1:0] egress_fields;
 
-  assign ingress_first[0] = ingress_match[0];
-  assign egress_first[0] = egress_match[0];
-
-  for (genvar index = 1; index < VF_CONTEXTS; index++) begin : g_first
-    assign ingress_first[index] = ingress_match[index] && !(|ingress_match[index-1:0]);
-    assign egress_first[index] = egress_match[index] && !(|egress_match[index-1:0]);
+  for (genvar index = 0; index < VF_CONTEXTS; index++) begin : g_fields
+    assign proxy_fields[index] = {contexts[index].fields.domain, contexts[index].fields.area};
+    assign egress_fields[index] = contexts[index].fields;
   end
 
-  assign ingress_found = |ingress_match;
-  assign egress_found = |egress_match;
+  ifr_priority_select #(
+    .COUNT (VF_CONTEXTS),
+    .WIDTH (15)
+  ) u_ingress_select (
+    .match    (ingress_match),
+    .fields   (proxy_fields),
+    .found    (ingress_found),
+    .selected ({ingress_domain, ingress_area})
+  );
 
-  // select fields
-  always_comb begin
-    ingress_domain = '0;
-    ingress_area = '0;
-    egress = '0;
-    for (int index = 0; index < VF_CONTEXTS; index++) begin
-      ingress_domain |= contexts[index].fields.domain & {8{ingress_first[index]}};
-      ingress_area |= contexts[index].fields.area & {7{ingress_first[index]}};
-      egress |= contexts[index].fields & {$bits(egress_context_t){egress_first[index]}};
-    end
-  end
+  ifr_priority_select #(
+    .COUNT (VF_CONTEXTS),
+    .WIDTH ($bits(egress_context_t))
+  ) u_egress_select (
+    .match    (egress_match),
+    .fields   (egress_fields),
+    .found    (egress_found),
+    .selected (egress)
+  );
 endmodule

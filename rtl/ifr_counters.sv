@@ -1,12 +1,12 @@
 // Saturating event counters with a write and a read port
 module ifr_counters (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic [3:0] increment,
-  input  logic       write,
-  input  logic [1:0] write_address,
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [3:0]  increment,
+  input  logic        write,
+  input  logic [1:0]  write_address,
   input  logic [15:0] write_data,
-  input  logic [1:0] read_address,
+  input  logic [1:0]  read_address,
   output logic [15:0] read_data
 );
   logic [3:0][15:0] count;

@@ -146,6 +146,7 @@ module ifr_engine #(
   logic [11:0]      header_vf;
   logic [23:0]      header_sid;
   logic [23:0]      header_did;
+  logic             frame_accepted;
   logic             frame_config;
   logic             frame_exception;
   logic             frame_candidate;
@@ -172,6 +173,7 @@ module ifr_engine #(
     .header_vf         (header_vf),
     .header_sid        (header_sid),
     .header_did        (header_did),
+    .frame_accepted    (frame_accepted),
     .frame_config      (frame_config),
     .frame_exception   (frame_exception),
     .frame_candidate   (frame_candidate),
@@ -222,6 +224,7 @@ module ifr_engine #(
     .pa_index          (pa_index),
     .end_taken         (end_taken),
     .accept            (accept),
+    .frame_accepted    (frame_accepted),
     .frame_candidate   (frame_candidate),
     .frame_name_server (frame_name_server),
     .frame_old_ext     (frame_old_ext),

@@ -1,9 +1,9 @@
-// Table side of the engine. A request on lk_* drives the SRAM addresses in its
-// own cycle, the macros read at the next edge, and the words are captured,
-// corrected, then compared and merged with the contexts, so the result leaves
-// on res_* four cycles after the request. Nothing stalls this pipeline.
-// Configuration writes, the zero fill after reset and the template port share
-// the macros with it, and the beat path keeps them out of each other's cycles.
+// A request on lk_* drives the SRAM addresses in its own cycle. The macros read
+// at the next edge, and their words are captured, corrected, and then compared
+// and merged with the contexts, so res_* carry the result four cycles after the
+// request and nothing can stall it. Configuration writes, the zero fill after
+// reset and the template port share the macros with the lookups but never meet
+// them in one cycle.
 module ifr_lookup
   import ifr_pkg::*;
 #(
@@ -216,6 +216,8 @@ module ifr_lookup
 
   assign template_write = wr_valid && wr_table == TABLE_TEMPLATE;
 
+  // The template port takes the address when it meets a configuration read of
+  // the templates. The beat path must not issue both in one cycle.
   ifr_sram_template u_template (
     .clk        (clk),
     .write      (filling || template_write),
@@ -238,7 +240,8 @@ module ifr_lookup
 
   // port default VF_IDs
   for (genvar port = 0; port < 4; port++) begin : g_port
-    logic gated_clk;
+    logic        gated_clk;
+    logic [11:0] stored;
 
     ifr_clock_gate u_port_gate (
       .clk     (clk),
@@ -246,8 +249,6 @@ module ifr_lookup
       .scan_en (scan_en),
       .gclk    (gated_clk)
     );
-
-    logic [11:0] stored;
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -260,7 +261,7 @@ module ifr_lookup
     assign port_vf[port] = stored;
   end
 
-  // contexts
+  // contexts, ingress compared in RD and egress in MT
   logic [11:0]     rd_vf;
   logic            ingress_found;
   logic [7:0]      ingress_domain;
@@ -291,12 +292,12 @@ module ifr_lookup
   );
 
   // counters
-  logic        ec_valid;
+  logic         ec_valid;
   lookup_kind_t ec_kind;
-  logic        ec_any_single;
-  logic        ec_uncorrectable;
-  logic        ec_lookup;
-  logic [15:0] counter_read_data;
+  logic         ec_any_single;
+  logic         ec_uncorrectable;
+  logic         ec_lookup;
+  logic [15:0]  counter_read_data;
 
   assign ec_lookup = ec_valid && ec_kind != LK_CONFIG;
 
@@ -400,7 +401,6 @@ module ifr_lookup
   logic [40:0]      p2r_data;
   logic             p2r_single;
   logic             p2r_double;
-
   r2p_entry_t [3:0] r2p_fields;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_r2p_decode
@@ -446,13 +446,13 @@ module ifr_lookup
   end
 
   // EC stage
-  logic         ec_ingress_found;
-  logic         ec_proxy;
-  logic [2:0]   ec_tag;
-  logic [11:0]  ec_vf;
-  logic [23:0]  ec_id;
+  logic             ec_ingress_found;
+  logic             ec_proxy;
+  logic [2:0]       ec_tag;
+  logic [11:0]      ec_vf;
+  logic [23:0]      ec_id;
   r2p_entry_t [3:0] ec_r2p;
-  logic [63:0]  ec_read_data;
+  logic [63:0]      ec_read_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

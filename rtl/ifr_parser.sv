@@ -26,6 +26,7 @@ module ifr_parser
   output logic [23:0]      header_sid,
   output logic [23:0]      header_did,
 
+  output logic             frame_accepted,
   output logic             frame_config,
   output logic             frame_exception,
   output logic             frame_candidate,
@@ -211,6 +212,7 @@ module ifr_parser
   assign frame_exception   = accepted ? exception_held : window_exception;
   assign frame_candidate   = accepted ? candidate_held : window_candidate;
   assign frame_name_server = accepted ? name_server_held : window_name_server;
+  assign frame_accepted    = accepted;
   assign frame_ingress_vf  = ingress_vf_held;
   assign frame_config      = config_frame;
   assign frame_old_ext     = old_ext;

@@ -1,7 +1,7 @@
 // Payload rewrite of link-service and name-server requests.
 // The command code is taken while its beat is the next beat, and the template
-// action flops give the action at once. A rewrite template is then read, the frame
-// waiting at PA from its first payload beat, and its listed words are walked in
+// action flops give its action in the same cycle. A rewrite template is then read,
+// the frame waiting at PA from its first payload beat, and its listed words are walked in
 // order with one listed-ID lookup a cycle from the parse window. The results come
 // back into a queue that belongs to one frame until its first beat leaves MT.
 module ifr_rewrite
@@ -19,6 +19,7 @@ module ifr_rewrite
   input  logic                        end_taken,
 
   input  logic                        accept,
+  input  logic                        frame_accepted,
   input  logic                        frame_candidate,
   input  logic                        frame_name_server,
   input  logic [1:0]                  frame_old_ext,
@@ -66,13 +67,18 @@ module ifr_rewrite
 
   state_t state;
 
-  // where the command code lies
+  // The code position is taken from held flops only, to keep the class compare off
+  // the code path. In the accept cycle the held class is stale, but only a
+  // link-service request without extended headers has its code in beat 1.
+  logic       layout_name_server;
   logic [2:0] code_beat;
   logic       code_upper;
   logic [2:0] payload_beat;
 
+  assign layout_name_server = frame_accepted && frame_name_server;
+
   always_comb begin
-    case ({frame_name_server, frame_old_ext})
+    case ({layout_name_server, frame_old_ext})
       3'b0_00: begin
         code_beat    = 3'd1;
         code_upper   = 1'b1;
@@ -122,27 +128,45 @@ module ifr_rewrite
   assign code_low      = code_upper ? next_byte[9] : next_byte[1];
   assign next_in_frame = next_valid && !next.slot && !next.beat.first && !end_taken;
 
-  assign code_here = (state == CODE || (accept && frame_candidate))
+  assign code_here = (state == CODE || (accept && frame_candidate && !frame_name_server))
                   && next_in_frame
                   && next_index == code_beat;
 
   // The code word is the CRC word or lies beyond it in a frame that is too short.
   assign code_missing = next.beat.last && ({1'b0, code_upper, 1'b0} + {1'b0, next.beat.empty}) >= 3'd3;
-  assign response     = frame_name_server && code_high[7];
+  assign response     = layout_name_server && code_high[7];
 
   always_comb begin
-    if (frame_name_server) begin
+    if (layout_name_server) begin
       action_index = {1'b1, code_high[1:0] ^ code_low[6:5], code_low[4:0]};
     end else begin
       action_index = {1'b0, code_high[6:0]};
     end
   end
 
-  // template read
+  // The action is only stored when the code is taken, because the action mux sits
+  // behind the code select in the same cycle. It is acted on one cycle later.
   logic       queue_owned;
   logic [7:0] template_index;
+  logic [1:0] code_action;
+  logic       code_skipped;
+  logic       template_rewrite;
 
-  assign tp_valid = state == TEMPLATE && !wr_valid && !queue_owned;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      template_index <= 8'd0;
+      code_action    <= ACTION_CP;
+      code_skipped   <= 1'b0;
+    end else if (code_here) begin
+      template_index <= action_index;
+      code_action    <= action;
+      code_skipped   <= code_missing || response;
+    end
+  end
+
+  assign template_rewrite = code_action == ACTION_REWRITE && !code_skipped;
+
+  assign tp_valid = state == TEMPLATE && template_rewrite && !wr_valid && !queue_owned;
   assign tp_index = template_index;
 
   // template decode
@@ -217,7 +241,10 @@ module ifr_rewrite
   // while a listed word in the PA beat is still to be issued.
   logic waiting;
 
-  assign waiting = state == CODE || state == TEMPLATE || state == WAIT || state == DECODE;
+  assign waiting = state == CODE
+                || (state == TEMPLATE && template_rewrite)
+                || state == WAIT
+                || state == DECODE;
   assign hold_pa = (waiting && pa_valid && !pa.slot && pa_index >= payload_beat)
                 || (in_pa && !beyond_pa && remaining != 4'd1 && same_beat_next);
 
@@ -235,9 +262,9 @@ module ifr_rewrite
     resolve_cp     = 1'b0;
     resolve_walked = 1'b0;
     resolve_count  = {1'b0, issued};
-    if (code_here) begin
-      resolve    = code_missing || response || action != ACTION_REWRITE;
-      resolve_cp = code_missing || response || action != ACTION_PASS;
+    if (state == TEMPLATE) begin
+      resolve    = !template_rewrite;
+      resolve_cp = code_skipped || code_action != ACTION_PASS;
     end else if (state == CODE && pa_end) begin
       resolve    = 1'b1;
       resolve_cp = 1'b1;
@@ -257,19 +284,14 @@ module ifr_rewrite
   // state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state          <= IDLE;
-      template_index <= 8'd0;
+      state <= IDLE;
     end else begin
       if (code_here) begin
-        template_index <= action_index;
-      end
-
-      if (resolve) begin
-        state <= IDLE;
-      end else if (code_here) begin
         state <= TEMPLATE;
       end else if (accept) begin
         state <= frame_candidate ? CODE : IDLE;
+      end else if (resolve) begin
+        state <= IDLE;
       end else begin
         case (state)
           TEMPLATE: begin
@@ -312,21 +334,11 @@ module ifr_rewrite
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      outcome_push   <= 1'b0;
-      outcome_cp     <= 1'b0;
-      outcome_walked <= 1'b0;
-      outcome_count  <= 4'd0;
-    end else begin
-      outcome_push <= resolve;
-      if (resolve) begin
-        outcome_cp     <= resolve_cp;
-        outcome_walked <= resolve_walked;
-        outcome_count  <= resolve_count;
-      end
-    end
-  end
+  // The outcome goes straight into the decision queue, a cycle ahead of a flop here.
+  assign outcome_push   = resolve;
+  assign outcome_cp     = resolve_cp;
+  assign outcome_walked = resolve_walked;
+  assign outcome_count  = resolve_count;
 
   // egress fields of the walking frame, from its header result
   logic [11:0] frame_dest_vf;

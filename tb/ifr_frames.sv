@@ -305,7 +305,7 @@ package ifr_frames_pkg;
     endfunction
   endclass
 
-  // Failure from anywhere in the bench: the first reason is printed and the run ends.
+  // A failure anywhere in the bench prints its reason once and ends the run.
   bit bench_failed;
 
   function automatic void bench_fail(string reason);
@@ -354,7 +354,7 @@ package ifr_frames_pkg;
     frame.data[at] = frame.data[at] ^ mask;
   endfunction
 
-  // Raw-written damage: flips at Hamming positions of a stored entry.
+  // flips at Hamming positions of a stored entry, for raw writes
   function automatic logic [63:0] flip(logic [63:0] word, int data_bits, int first, int second = -1,
                                        int third = -1);
     logic [63:0] result;
@@ -367,7 +367,7 @@ package ifr_frames_pkg;
   endfunction
 
   // The fabrics, devices and table entries that a run sets up, the frame generators
-  // and the frames waiting to be offered. The scenarios only queue frames; the
+  // and the frames waiting to be offered. The scenarios only queue frames, and the
   // testbench paces them and checks what comes out.
   class ifr_traffic;
     context_t    planned [VF_CONTEXTS];
@@ -458,11 +458,12 @@ package ifr_frames_pkg;
       return address;
     endfunction
 
-    function logic [8:0] free_index();
+    // an unused proxy index, in the given P2R bank if bank is 0 or 1
+    function logic [8:0] free_index(int bank = -1);
       logic [8:0] index;
       do
         index = 9'(random32());
-      while (p2r_used[index] || index == CONFIG_DESTINATION[8:0]);
+      while (p2r_used[index] || index == CONFIG_DESTINATION[8:0] || (bank >= 0 && index[8] != bank[0]));
       p2r_used[index] = 1'b1;
       return index;
     endfunction
@@ -1427,8 +1428,8 @@ package ifr_frames_pkg;
       for (int bank = 0; bank < 2; bank++) begin
         logic [8:0] first;
         logic [8:0] second;
-        first = free_index();
-        second = free_index();
+        first = free_index(bank);
+        second = free_index(bank);
         commands.delete();
         value = {23'd0, 1'b0, 12'(random32()), 24'(random32()), 4'(random32())};
         commands.push_back(command(OP_WRITE, 4'(TABLE_P2R0 + bank), first[7:0], value));

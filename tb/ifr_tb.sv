@@ -12,8 +12,8 @@ module ifr_tb;
   localparam int  LAST_BEAT_LIMIT   = 11;
   localparam real THROUGHPUT_LIMIT  = 1700.0;
   localparam int  LINE_OVERHEAD     = 32;
-  localparam int  INIT_LIMIT        = 1000;
-  localparam int  STUCK_LIMIT       = 3000;
+  localparam longint INIT_LIMIT     = 1000;
+  localparam longint STUCK_LIMIT    = 3000;
   localparam int  MAX_FRAME_BYTES   = 2200;
 
   // ports
@@ -183,7 +183,8 @@ module ifr_tb;
     endcase
   endfunction
 
-  // cycle loop: transfers at the edge just passed, then outputs are read and inputs driven
+  // Each step takes the transfers of the edge just passed, then reads the outputs and
+  // drives the inputs, 1 ns after the edge.
 
   initial begin
     cycle = 0;
@@ -520,12 +521,12 @@ module ifr_tb;
         window_first = out_first_transfer;
       end
       window_last = cycle;
-      window_bytes += collecting.data.size() + LINE_OVERHEAD;
+      window_bytes += longint'(collecting.data.size() + LINE_OVERHEAD);
       window_frames++;
     end
   endfunction
 
-  // extended headers at the front: 0 none, 1 VFT, 2 IFR, 3 VFT and IFR, 4 IFR and VFT
+  // extended headers at the front (0 none, 1 VFT, 2 IFR, 3 VFT and IFR, 4 IFR and VFT)
   function automatic int arrangement(ifr_frame frame);
     int first;
     int second;
@@ -803,10 +804,16 @@ module ifr_tb;
       traffic.send(traffic.rewrite_frame(random_range(0, 4), traffic.random_ext()), "rewrite after reset");
     wait_drain();
 
-    // reset during the initialization
+    // reset during the initialization, a frame offered from the first cycle after each
     reset_engine(2);
+    traffic.send(traffic.data_frame(EXT_NONE, 24), "offered through the initialization");
     wait_steps(50);
+    if (!in_valid || in_ready !== 1'b0)
+      fail("no access held during the initialization");
     reset_engine(1);
+    @(step_done);
+    if (!in_valid || !in_start || in_ready !== 1'b0)
+      fail("no access offered in the first cycle after the second reset");
     wait_init();
     traffic.configure_topology();
     for (int count = 0; count < 10; count++)

@@ -28,19 +28,20 @@ OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
-place: $(BUILD)/placed.odb
+place: $(BUILD)/placed.odb $(REPORTS)/timing.summary $(BUILD)/placed.png
+	@cat $(REPORTS)/timing.summary
 
 # A stage's stamp holds the hashes of its inputs and is rewritten only when
 # they change, so a stage is redone after an edit and never after a touch.
 define stamp
-@mkdir -p $(REPORTS) $(LOGS)
-@ln -sfn $(RUN) $(BUILD)/logs/latest
+@mkdir -p $(BUILD)
 @sha256sum $(2) > $(1).new
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-# $(call run,STAGE,COMMAND): the command with its log, and the log's tail on a failure
+# $(call run,STEP,COMMAND): the command with its log, and the log's tail on a failure
 define run
+@mkdir -p $(LOGS) $(REPORTS) && ln -sfn $(RUN) $(BUILD)/logs/latest
 @echo "$(1): log in $(LOGS)/$(1).log"
 @$(2) > $(LOGS)/$(1).log 2>&1 || (tail -n 30 $(LOGS)/$(1).log; exit 1)
 endef
@@ -48,8 +49,11 @@ endef
 SYNTH_INPUTS := design.json $(RTL_FILES) flow/lib/synth.tcl $(FLOW_SETUP)
 FLOORPLAN_INPUTS := $(BUILD)/synth.v flow/$(DESIGN)/floorplan.tcl flow/lib/common.tcl $(FLOW_SETUP) \
   constraints/high.sdc
-PLACE_INPUTS := $(BUILD)/floorplan.odb flow/lib/place.tcl flow/lib/timing.tcl flow/lib/image.tcl \
-  flow/lib/common.tcl $(FLOW_SETUP) $(MODES:%=constraints/%.sdc)
+PLACE_INPUTS := $(BUILD)/floorplan.odb flow/lib/place.tcl flow/lib/common.tcl $(FLOW_SETUP) \
+  constraints/high.sdc
+TIMING_INPUTS := $(BUILD)/placed.odb flow/lib/timing.tcl flow/lib/common.tcl $(FLOW_SETUP) \
+  $(MODES:%=constraints/%.sdc)
+IMAGE_INPUTS := $(BUILD)/placed.odb flow/lib/image.tcl $(FLOW_SETUP)
 
 $(BUILD)/synth.stamp: FORCE
 	$(call stamp,$@,$(SYNTH_INPUTS))
@@ -60,6 +64,12 @@ $(BUILD)/floorplan.stamp: $(BUILD)/synth.v FORCE
 $(BUILD)/place.stamp: $(BUILD)/floorplan.odb FORCE
 	$(call stamp,$@,$(PLACE_INPUTS))
 
+$(BUILD)/timing.stamp: $(BUILD)/placed.odb FORCE
+	$(call stamp,$@,$(TIMING_INPUTS))
+
+$(BUILD)/image.stamp: $(BUILD)/placed.odb FORCE
+	$(call stamp,$@,$(IMAGE_INPUTS))
+
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	$(call run,synth,yosys -c flow/lib/synth.tcl)
 
@@ -68,13 +78,18 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 
 $(BUILD)/placed.odb: $(BUILD)/place.stamp
 	$(call run,place,$(OPENROAD) flow/lib/place.tcl)
+
+$(REPORTS)/timing.summary: $(BUILD)/timing.stamp
+	@mkdir -p $(LOGS) $(REPORTS) && ln -sfn $(RUN) $(BUILD)/logs/latest
 	@for mode in $(MODES); do \
-	  echo "timing $$mode: log in $(LOGS)/timing_$$mode.log"; \
+	  echo "timing_$$mode: log in $(LOGS)/timing_$$mode.log"; \
 	  MODE=$$mode $(OPENROAD) flow/lib/timing.tcl > $(LOGS)/timing_$$mode.log 2>&1 \
 	    || (tail -n 30 $(LOGS)/timing_$$mode.log; exit 1); \
 	done
+	@cat $(MODES:%=$(REPORTS)/timing_%.summary) > $@
+
+$(BUILD)/placed.png: $(BUILD)/image.stamp
 	$(call run,image,env QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/lib/image.tcl)
-	@cat $(MODES:%=$(REPORTS)/timing_%.summary)
 
 check-floorplan: $(BUILD)/placed.odb
 	@mkdir -p $(LOGS)
@@ -86,9 +101,32 @@ check-floorplan: $(BUILD)/placed.odb
 check-floorplan-negative: $(BUILD)/placed.odb
 	@mkdir -p $(LOGS) $(BUILD)/negative
 	echo 'source flow/lib/common.tcl; source $(FLOW_SETUP); read_db $(BUILD)/placed.odb; \
-	  [[ord::get_db_block] findInst [lindex [instances_of $$r2p_master] 0]] setOrient R0; \
+	  set macro [[ord::get_db_block] findInst [lindex [instances_of $$r2p_master] 0]]; \
+	  set x [[$$macro getBBox] xMin]; set y [[$$macro getBBox] yMin]; \
+	  $$macro setPlacementStatus PLACED; $$macro setOrient R0; $$macro setLocation $$x $$y; \
+	  $$macro setPlacementStatus LOCKED; \
 	  write_db $(BUILD)/negative/turned.odb' | openroad -no_init -no_splash > $(LOGS)/negative.log 2>&1
 	if PLACED_ODB=$(BUILD)/negative/turned.odb FLOORPLAN_ODB=$(BUILD)/floorplan.odb \
 	  $(OPENROAD) scripts/check_floorplan.tcl >> $(LOGS)/negative.log 2>&1; then \
 	  echo "check_floorplan passed a turned macro"; exit 1; fi
 	grep "FLOORPLAN MISS" $(LOGS)/negative.log
+
+# ---------------------------------------------------------------------------
+# Sign-off and CI
+# ---------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+CI_CHECKS ?= lock,design,bench
+
+.PHONY: bench early ci
+
+# Sign-off of the design description and the bench on the RTL
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j 8 --out build/signoff/ci
+
+# Constraints and taps on the placed database, every mode and corner
+early: $(BUILD)/placed.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.odb -j 8
+
+ci: bench place early check-floorplan check-floorplan-negative
+	@echo "ci: 5 passed, 0 failed"

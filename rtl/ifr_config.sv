@@ -1,10 +1,10 @@
 // Configuration frame commands, replies and held writes.
 // Beats 2 to 5 of a configuration frame, when they are full beats before the end
-// beat, each carry one command. A command is decoded while its beat is the next
-// beat, its status goes into the reply as the beat enters PA, and a read is issued
-// on the table port while the beat waits in PA. Writes wait in a four-entry buffer
-// until the end beat's CRC result is known, and a good frame with EOFn or EOFt
-// commits them in command order, one a cycle, while the next frame waits at PA.
+// beat, each carry one command. A command is decoded in its beat's first cycle in
+// PA, where its status goes into the reply and a read is issued on the table port.
+// Writes wait in a four-entry buffer until the end beat's CRC result is known, and
+// a good frame with EOFn or EOFt commits them in command order, one a cycle, while
+// the next frame waits at PA.
 module ifr_config
   import ifr_pkg::*;
 #(
@@ -13,10 +13,10 @@ module ifr_config
   input  logic                      clk,
   input  logic                      rst_n,
 
-  input  logic                      next_valid,
-  input  entry_t                    next,
   input  logic                      next_take,
-  input  logic [2:0]                next_index,
+  input  logic                      pa_valid,
+  input  entry_t                    pa,
+  input  logic [2:0]                pa_index,
   input  logic                      frame_config,
   input  logic                      frames_ahead,
   output logic                      hold_pa,
@@ -45,7 +45,19 @@ module ifr_config
 
   output reply_t [MAX_COMMANDS-1:0] replies
 );
-  // command decode on the next beat
+  // The decode works from PA's flops in the beat's first cycle there, so the late
+  // take strobe reaches only the fresh flop and not the reply and write enables.
+  logic fresh;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fresh <= 1'b0;
+    end else begin
+      fresh <= next_take;
+    end
+  end
+
+  // command decode
   /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0][7:0] command_byte;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -53,6 +65,7 @@ module ifr_config
   logic [3:0]       table_number;
   logic [7:0]       address;
   logic [63:0]      command_data;
+  logic             pa_beat;
   logic             command;
   logic [1:0]       slot;
   logic             address_ok;
@@ -60,16 +73,16 @@ module ifr_config
   logic             is_read;
   logic             is_write;
 
-  assign command_byte = next.beat.data;
+  assign command_byte = pa.beat.data;
   assign opcode       = command_byte[0][7:4];
   assign table_number = command_byte[0][3:0];
   assign address      = command_byte[3];
   assign command_data = {command_byte[4], command_byte[5], command_byte[6], command_byte[7],
                          command_byte[8], command_byte[9], command_byte[10], command_byte[11]};
 
-  assign command = next_valid && !next.slot && !next.beat.first && !next.beat.last && frame_config
-                && next_index >= 3'd2 && next_index <= 3'd5;
-  assign slot    = 2'(next_index - 3'd2);
+  assign pa_beat = fresh && pa_valid && !pa.slot && !pa.beat.first && frame_config;
+  assign command = pa_beat && !pa.beat.last && pa_index >= 3'd2 && pa_index <= 3'd5;
+  assign slot    = 2'(pa_index - 3'd2);
 
   always_comb begin
     if (table_number <= TABLE_TEMPLATE) begin
@@ -96,31 +109,29 @@ module ifr_config
   assign is_read  = status == STATUS_DONE && (opcode == OP_READ || opcode == OP_RAW_READ);
   assign is_write = status == STATUS_DONE && (opcode == OP_WRITE || opcode == OP_RAW_WRITE);
 
-  // read request from PA
-  logic read_pending;
+  // read request
+  logic read_waiting;
+  logic read_wanted;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_pending   <= 1'b0;
-      config_table   <= 4'd0;
-      config_address <= 8'd0;
-      config_raw     <= 1'b0;
-      config_tag     <= 2'd0;
-    end else if (next_take) begin
-      read_pending   <= command && is_read;
-      config_table   <= table_number;
-      config_address <= address;
-      config_raw     <= opcode == OP_RAW_READ;
-      config_tag     <= slot;
-    end else if (config_request) begin
-      read_pending <= 1'b0;
-    end
-  end
+  assign read_wanted = (command && is_read) || read_waiting;
 
   // An exception is counted only as the frame's first beat leaves MT, so a counter
   // read waits at PA until every frame ahead, and its own first beat, has left MT.
-  assign config_request = read_pending && !(config_table == TABLE_COUNTER && frames_ahead);
-  assign hold_pa        = read_pending && !config_request;
+  assign config_request = read_wanted && !(table_number == TABLE_COUNTER && frames_ahead);
+  assign hold_pa        = read_wanted && !config_request;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_waiting <= 1'b0;
+    end else begin
+      read_waiting <= hold_pa;
+    end
+  end
+
+  assign config_table   = table_number;
+  assign config_address = address;
+  assign config_raw     = opcode == OP_RAW_READ;
+  assign config_tag     = slot;
 
   // replies
   logic [MAX_COMMANDS-1:0] ecc_checked;
@@ -139,7 +150,7 @@ module ifr_config
       ecc_checked <= '0;
     end else begin
       for (int k = 0; k < MAX_COMMANDS; k++) begin
-        if (next_take && command && slot == 2'(k)) begin
+        if (command && slot == 2'(k)) begin
           reply_held[k].status   <= status;
           reply_held[k].has_data <= is_read;
           ecc_checked[k]         <= opcode == OP_READ && table_number <= TABLE_P2R1;
@@ -176,7 +187,7 @@ module ifr_config
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < MAX_COMMANDS; k++) begin
-      if (next_take && command && slot == 2'(k)) begin
+      if (command && slot == 2'(k)) begin
         write_table[k]   <= table_number;
         write_address[k] <= address;
         write_raw[k]     <= opcode == OP_RAW_WRITE;
@@ -193,7 +204,7 @@ module ifr_config
   logic [MAX_COMMANDS-1:0] commit_mask;
   logic                    end_of_config;
 
-  assign end_of_config = next_take && !next.slot && !next.beat.first && next.beat.last && frame_config;
+  assign end_of_config = pa_beat && pa.beat.last;
 
   always_comb begin
     commit_slot = 2'd0;
@@ -215,9 +226,9 @@ module ifr_config
   assign wr_raw     = write_raw[commit_slot];
   assign wr_data    = write_data[commit_slot];
 
-  // The CRC results come in frame order, two cycles after each end beat enters
-  // PA. The frame ahead of a configuration frame has its result back before
-  // pending is set, so the first result seen while pending is this frame's own.
+  // The CRC result of an end beat comes in the cycle after its first cycle in PA,
+  // just as pending rises. The frame ahead has its result back earlier, so the
+  // first result seen while pending is this frame's own.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= '0;
@@ -225,7 +236,7 @@ module ifr_config
       committing  <= 1'b0;
       eof_good    <= 1'b0;
     end else begin
-      if (next_take && command) begin
+      if (command) begin
         write_valid[slot] <= is_write;
       end else if (pending && crc_valid && (crc_bad || !eof_good)) begin
         write_valid <= '0;
@@ -235,7 +246,7 @@ module ifr_config
 
       if (end_of_config && write_valid != '0) begin
         pending  <= 1'b1;
-        eof_good <= next.beat.eof == EOF_N || next.beat.eof == EOF_T;
+        eof_good <= pa.beat.eof == EOF_N || pa.beat.eof == EOF_T;
       end else if (pending && crc_valid) begin
         pending <= 1'b0;
       end

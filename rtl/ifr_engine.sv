@@ -272,10 +272,10 @@ module ifr_engine #(
   ) u_config (
     .clk               (clk),
     .rst_n             (rst_n_engine),
-    .next_valid        (next_valid),
-    .next              (next),
     .next_take         (next_take),
-    .next_index        (next_index),
+    .pa_valid          (pa_valid),
+    .pa                (pa),
+    .pa_index          (pa_index),
     .frame_config      (frame_config),
     .frames_ahead      (frames_ahead),
     .hold_pa           (hold_config),

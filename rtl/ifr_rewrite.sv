@@ -1,9 +1,10 @@
 // Payload rewrite of link-service and name-server requests.
 // The command code is taken while its beat is the next beat, and the template
-// action flops give its action in the same cycle. A rewrite template is then read,
-// the frame waiting at PA from its first payload beat, and its listed words are walked in
-// order with one listed-ID lookup a cycle from the parse window. The results come
-// back into a queue that belongs to one frame until its first beat leaves MT.
+// action flops give its action in the same cycle. A rewrite template is then
+// read while the frame waits at PA from its code beat, and the listed words are
+// walked in order with one listed-ID lookup a cycle from the parse window. The
+// results come back into a queue that belongs to one frame until its first beat
+// leaves MT.
 module ifr_rewrite
   import ifr_pkg::*;
 (
@@ -69,45 +70,46 @@ module ifr_rewrite
 
   // The code position is taken from held flops only, to keep the class compare off
   // the code path. In the accept cycle the held class is stale, but only a
-  // link-service request without extended headers has its code in beat 1.
+  // link-service request without extended headers has its code in beat 1. A
+  // name-server payload can start in the beat before the code (early_payload).
   logic       layout_name_server;
   logic [2:0] code_beat;
   logic       code_upper;
-  logic [2:0] payload_beat;
+  logic       early_payload;
 
   assign layout_name_server = frame_accepted && frame_name_server;
 
   always_comb begin
     case ({layout_name_server, frame_old_ext})
       3'b0_00: begin
-        code_beat    = 3'd1;
-        code_upper   = 1'b1;
-        payload_beat = 3'd1;
+        code_beat     = 3'd1;
+        code_upper    = 1'b1;
+        early_payload = 1'b0;
       end
       3'b0_01: begin
-        code_beat    = 3'd2;
-        code_upper   = 1'b0;
-        payload_beat = 3'd2;
+        code_beat     = 3'd2;
+        code_upper    = 1'b0;
+        early_payload = 1'b0;
       end
       3'b1_00: begin
-        code_beat    = 3'd2;
-        code_upper   = 1'b0;
-        payload_beat = 3'd1;
+        code_beat     = 3'd2;
+        code_upper    = 1'b0;
+        early_payload = 1'b1;
       end
       3'b1_01: begin
-        code_beat    = 3'd2;
-        code_upper   = 1'b1;
-        payload_beat = 3'd2;
+        code_beat     = 3'd2;
+        code_upper    = 1'b1;
+        early_payload = 1'b0;
       end
       3'b1_10: begin
-        code_beat    = 3'd3;
-        code_upper   = 1'b0;
-        payload_beat = 3'd2;
+        code_beat     = 3'd3;
+        code_upper    = 1'b0;
+        early_payload = 1'b1;
       end
       default: begin
-        code_beat    = 3'd2;
-        code_upper   = 1'b1;
-        payload_beat = 3'd2;
+        code_beat     = 3'd2;
+        code_upper    = 1'b1;
+        early_payload = 1'b0;
       end
     endcase
   end
@@ -179,14 +181,17 @@ module ifr_rewrite
   logic [6:0] last_word;
   logic       list_too_long;
 
-  assign offset        = tp_data[28:24];
-  assign stride        = tp_data[23:20];
-  assign count         = tp_data[19:16];
+  assign offset         = tp_data[28:24];
+  assign stride         = tp_data[23:20];
+  assign count          = tp_data[19:16];
   assign count_less_one = 3'(count - 4'd1);
-  assign first_word    = {3'd0, frame_old_ext, 1'b0} + 6'd6 + {1'b0, offset};
-  assign span          = {4'd0, count_less_one} * {3'd0, stride};
-  assign last_word     = {1'b0, first_word} + span;
-  assign list_too_long = count > 4'd8 || (stride == 4'd0 && count > 4'd1) || last_word > 7'd23;
+  assign first_word     = {3'd0, frame_old_ext, 1'b0} + 6'd6 + {1'b0, offset};
+  assign span           = {4'd0, count_less_one} * {3'd0, stride};
+  assign last_word      = {1'b0, first_word} + span;
+
+  // A count of 0 is a pass, whatever the offset and stride say.
+  assign list_too_long = count != 4'd0
+                      && (count > 4'd8 || (stride == 4'd0 && count > 4'd1) || last_word > 7'd23);
 
   // listed-word walk
   logic [4:0] word;
@@ -197,6 +202,7 @@ module ifr_rewrite
   logic [2:0] word_beat;
   logic       in_pa;
   logic       in_next;
+  logic       in_early;
   logic       beyond_pa;
   logic       beyond_next;
   logic       walk_issue;
@@ -218,35 +224,53 @@ module ifr_rewrite
   assign walk_cut   = (in_pa && beyond_pa)
                    || (in_next && beyond_next)
                    || (state == WALK && end_taken && word_beat > pa_index);
-  assign walk_issue = (in_pa && !beyond_pa) || (in_next && !beyond_next);
+  assign walk_issue = (in_pa && !beyond_pa) || (in_next && !beyond_next) || in_early;
 
   assign same_beat_next = next_word[5:2] == {1'b0, word_beat};
 
   assign pa_byte     = pa.beat.data;
   assign window_byte = word_beat == pa_index ? pa_byte : next_byte;
 
+  // Payload words 0 and 1 of a name-server frame with an early payload are kept as
+  // their beat passes PA, so that beat moves on before the action is known.
+  logic [1:0][23:0] early_id;
+
+  always_ff @(posedge clk) begin
+    if (pa_valid && !pa.slot && pa_index == code_beat - 3'd1) begin
+      early_id[0] <= {pa_byte[9], pa_byte[10], pa_byte[11]};
+      early_id[1] <= {pa_byte[13], pa_byte[14], pa_byte[15]};
+    end
+  end
+
+  assign in_early = state == WALK && early_payload && word_beat == code_beat - 3'd1 && !in_pa;
+
   always_comb begin
-    case (word[1:0])
-      2'd0:    listed_id = {window_byte[1], window_byte[2], window_byte[3]};
-      2'd1:    listed_id = {window_byte[5], window_byte[6], window_byte[7]};
-      2'd2:    listed_id = {window_byte[9], window_byte[10], window_byte[11]};
-      default: listed_id = {window_byte[13], window_byte[14], window_byte[15]};
-    endcase
+    if (in_early) begin
+      listed_id = early_id[word[0]];
+    end else begin
+      case (word[1:0])
+        2'd0:    listed_id = {window_byte[1], window_byte[2], window_byte[3]};
+        2'd1:    listed_id = {window_byte[5], window_byte[6], window_byte[7]};
+        2'd2:    listed_id = {window_byte[9], window_byte[10], window_byte[11]};
+        default: listed_id = {window_byte[13], window_byte[14], window_byte[15]};
+      endcase
+    end
   end
 
   assign listed_request = walk_issue;
   assign listed_tag     = issued;
 
-  // PA holds from the first payload beat until the walk has started, and then
-  // while a listed word in the PA beat is still to be issued.
+  // PA holds from the code beat until the walk has started, then while early
+  // words are issued, and then while a listed word in the PA beat is still to be
+  // issued.
   logic waiting;
+  logic early_hold;
 
-  assign waiting = state == CODE
-                || (state == TEMPLATE && template_rewrite)
-                || state == WAIT
-                || state == DECODE;
-  assign hold_pa = (waiting && pa_valid && !pa.slot && pa_index >= payload_beat)
-                || (in_pa && !beyond_pa && remaining != 4'd1 && same_beat_next);
+  assign waiting    = (state == TEMPLATE && template_rewrite) || state == WAIT || state == DECODE;
+  assign early_hold = state == WALK && pa_valid && !pa.slot && word_beat < pa_index && remaining != 4'd1;
+  assign hold_pa    = (waiting && pa_valid && !pa.slot && pa_index >= code_beat)
+                   || early_hold
+                   || (in_pa && !beyond_pa && remaining != 4'd1 && same_beat_next);
 
   // frame resolution
   logic       resolve;

@@ -14,7 +14,8 @@ module ifr_template_actions
   logic [255:0][1:0] actions;
 
   for (genvar group = 0; group < 8; group++) begin : g_group
-    logic gated_clk;
+    logic             gated_clk;
+    logic [31:0][1:0] stored;
 
     ifr_clock_gate u_action_gate (
       .clk     (clk),
@@ -22,8 +23,6 @@ module ifr_template_actions
       .scan_en (scan_en),
       .gclk    (gated_clk)
     );
-
-    logic [31:0][1:0] stored;
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin

@@ -178,16 +178,6 @@ if {$intruders > 5} {
 }
 
 # North pins
-proc bits_of {port} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set name [$bterm getName]
-    if {$name eq $port || [string match "$port\\\[*\\\]" $name]} {
-      lappend names $name
-    }
-  }
-  return [lsort -dictionary $names]
-}
 proc pin_box {name} {
   set pins [[[ord::get_db_block] findBTerm $name] getBPins]
   return [box_of [lindex $pins 0]]

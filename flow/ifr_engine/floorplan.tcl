@@ -63,10 +63,9 @@ set template_width [microns [[[$block findInst $template] getMaster] getWidth]]
 
 # Corridor
 # One column runs up through all three macro rows. Its width is what the two
-# R2P macros and their halos leave, at most corridor_max; any extra width goes
-# to the outer edges.
-# place_macro moves each macro onto its pin tracks, by up to a track pitch, so
-# we aim one micron short of the limits.
+# R2P macros and their halos leave, at most corridor_max, and any extra width
+# goes to the outer edges. We aim one micron short of the limits because
+# place_macro moves each macro onto its pin tracks.
 set corridor [expr {min($corridor_max - 1, $core_width - 2 * ($r2p_width + 2 * $macro_halo))}]
 if {$corridor < 4 * $south_pin_pitch} {
   fail [format "the core is too narrow for two R2P macros and a corridor (%.1f um left)" $corridor]
@@ -120,18 +119,6 @@ $screen setMaxDensity $corridor_density
 # North pins
 # The stream ports pair ingress and egress bit by bit in the buffer
 # manager's order, spread evenly from the west end.
-proc bits_of {port} {
-  set block [ord::get_db_block]
-  set names {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {$name eq $port || [string match "$port\\\[*\\\]" $name]} {
-      lappend names $name
-    }
-  }
-  return [lsort -dictionary $names]
-}
-
 set north {}
 foreach field {data valid ready start end empty sof eof port cp} {
   foreach ingress [bits_of in_$field] egress [bits_of out_$field] {

@@ -3,7 +3,6 @@
 # Design
 set design ifr_engine
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set modes {high low shift}
 set main_mode high
 
 # Libraries
@@ -70,6 +69,8 @@ set strap_layer TopMetal1
 set strap_width 2.2
 set strap_pitch 75.6
 set strap_offset 13.6
+# VDD! covers only the lower 39 um of a macro in R0 and the upper 39 um when
+# mirrored, so the straps are pitched and offset to cross it either way.
 set macro_strap_layer Metal5
 set macro_strap_width 2.0
 set macro_strap_pitch 40.0

@@ -72,9 +72,9 @@ proc read_sdc_strict {sdc} {
 
 # check_setup prints one line for each problem it finds.
 proc require_constrained {mode} {
-  set found [sta::with_output_to_variable problems {
+  sta::with_output_to_variable problems {
     check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
-  }]
+  }
   if {[string trim $problems] ne ""} {
     puts $problems
     fail "$mode: check_setup found unconstrained or badly clocked logic"
@@ -88,9 +88,6 @@ proc require_supplies {} {
     }
   }
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
     foreach iterm [$inst getITerms] {
       set type [[$iterm getMTerm] getSigType]
       if {$type ni {POWER GROUND}} {
@@ -110,6 +107,18 @@ proc instances_of {master} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq $master} {
       lappend names [$inst getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# The bits of a port, LSB first
+proc bits_of {port} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {$name eq $port || [string match "$port\\\[*\\\]" $name]} {
+      lappend names $name
     }
   }
   return [lsort -dictionary $names]

@@ -54,7 +54,7 @@ foreach flop [split [string trim $flops] "\n"] {
 set constraints $build/abc.constr
 set channel [open $constraints w]
 puts $channel "set_driving_cell $synth_driver"
-puts $channel "set_load [expr {$synth_load_ff / 1000.0}]"
+puts $channel "set_load $synth_load_ff"
 close $channel
 abc -liberty $cell_lib {*}$dont_use -script $abc_script -constr $constraints -D $synth_period_ps
 splitnets
@@ -69,4 +69,5 @@ foreach lib [linsert $macro_libs 0 $cell_lib] {
   lappend stat_libs -liberty $lib
 }
 tee -o $build/reports/synth_stat.txt stat {*}$stat_libs
+tee -o $build/reports/synth_logic.txt stat {*}$stat_libs t:* t:sg13g2_buf_* %d t:sg13g2_tie* %d
 write_verilog -noexpr -noattr -nohex -nodec $::env(SYNTH_NETLIST)

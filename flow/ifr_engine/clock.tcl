@@ -1,0 +1,1 @@
+# ifr_engine clock tree: not written yet, the flow stops at detailed placement for now

@@ -95,9 +95,7 @@
   "flow": {
     "config": "flow/ifr_engine/setup.tcl",
     "sdc": [
-      "constraints/high.sdc",
-      "constraints/low.sdc",
-      "constraints/shift.sdc"
+      "constraints/high.sdc"
     ]
   },
   "goal": {

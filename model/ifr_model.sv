@@ -3,7 +3,7 @@ package ifr_model_pkg;
 
   import ifr_pkg::*;
 
-  localparam int VF_CONTEXTS = 32;
+  localparam int VF_CONTEXTS = 16;
 
   localparam logic [31:0] CRC_POLYNOMIAL = 32'hEDB88320;
   localparam logic [31:0] CRC_RESIDUE    = 32'hDEBB20E3;

@@ -103,7 +103,6 @@ module ifr_decide
   logic           header_empty;
   logic           header_return;
   logic           header_ready;
-  logic           header_bypass;
 
   assign header_push.forward    = res_header.forward;
   assign header_push.real_did   = res_header.real_did;
@@ -115,9 +114,9 @@ module ifr_decide
   assign header_return = res_valid && res_kind == LK_HEADER;
   assign header_ready  = !header_empty || header_return;
 
-  // With no stall the result arrives in the cycle the first beat reaches MT, so it
-  // is used straight from the table port and not stored.
-  assign header_bypass = header_empty && first_leaves && !parse.config_frame;
+  // With no stall the result arrives in the cycle the first beat reaches MT and is
+  // used straight from the table port. It is still pushed, and the pop in the same
+  // cycle drops it again, which keeps the late pop off the entry enables.
 
   ifr_frame_fifo #(
     .WIDTH ($bits(header_record_t)),
@@ -125,9 +124,9 @@ module ifr_decide
   ) u_header_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (header_return && !header_bypass),
+    .push      (header_return),
     .push_data (header_push),
-    .pop       (first_leaves && !parse.config_frame && !header_empty),
+    .pop       (first_leaves && !parse.config_frame),
     .empty     (header_empty),
     .head      (header_head)
   );

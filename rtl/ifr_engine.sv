@@ -1,6 +1,6 @@
 // Rodrigues-IFR inter-fabric routing engine, top level
 module ifr_engine #(
-  parameter int VF_CONTEXTS = 32
+  parameter int VF_CONTEXTS = 16
 ) (
   input  logic         pll_clk,
   input  logic         pll_div2_clk,

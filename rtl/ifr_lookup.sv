@@ -304,7 +304,10 @@ module ifr_lookup
   ifr_counters u_counters (
     .clk           (clk),
     .rst_n         (rst_n),
-    .increment     ({count_exception, count_crc_error, ec_lookup && ec_uncorrectable, ec_lookup && ec_any_single}),
+    .increment     ({count_exception,
+                     count_crc_error,
+                     ec_lookup && ec_uncorrectable,
+                     ec_lookup && ec_any_single}),
     .write         (wr_valid && wr_table == TABLE_COUNTER),
     .write_address (wr_address[1:0]),
     .write_data    (wr_data[15:0]),

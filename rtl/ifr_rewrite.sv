@@ -68,51 +68,75 @@ module ifr_rewrite
 
   state_t state;
 
-  // The code position is taken from held flops only, to keep the class compare off
-  // the code path. In the accept cycle the held class is stale, but only a
-  // link-service request without extended headers has its code in beat 1. A
-  // name-server payload can start in the beat before the code (early_payload).
+  // The code position is loaded at accept and used from flops, so the class
+  // compare stays off the code select. In the accept cycle itself only a
+  // link-service request without extended headers can have its code in the next
+  // beat (beat 1, upper half). A name-server payload can start in the beat before
+  // the code (early_payload).
+  logic       layout_name_server_q;
+  logic [2:0] layout_code_beat;
+  logic       layout_upper;
+  logic       layout_early;
   logic       layout_name_server;
   logic [2:0] code_beat;
   logic       code_upper;
   logic       early_payload;
 
-  assign layout_name_server = frame_accepted && frame_name_server;
-
   always_comb begin
-    case ({layout_name_server, frame_old_ext})
+    case ({frame_name_server, frame_old_ext})
       3'b0_00: begin
-        code_beat     = 3'd1;
-        code_upper    = 1'b1;
-        early_payload = 1'b0;
+        layout_code_beat = 3'd1;
+        layout_upper     = 1'b1;
+        layout_early     = 1'b0;
       end
       3'b0_01: begin
-        code_beat     = 3'd2;
-        code_upper    = 1'b0;
-        early_payload = 1'b0;
+        layout_code_beat = 3'd2;
+        layout_upper     = 1'b0;
+        layout_early     = 1'b0;
       end
       3'b1_00: begin
-        code_beat     = 3'd2;
-        code_upper    = 1'b0;
-        early_payload = 1'b1;
+        layout_code_beat = 3'd2;
+        layout_upper     = 1'b0;
+        layout_early     = 1'b1;
       end
       3'b1_01: begin
-        code_beat     = 3'd2;
-        code_upper    = 1'b1;
-        early_payload = 1'b0;
+        layout_code_beat = 3'd2;
+        layout_upper     = 1'b1;
+        layout_early     = 1'b0;
       end
       3'b1_10: begin
-        code_beat     = 3'd3;
-        code_upper    = 1'b0;
-        early_payload = 1'b1;
+        layout_code_beat = 3'd3;
+        layout_upper     = 1'b0;
+        layout_early     = 1'b1;
       end
       default: begin
-        code_beat     = 3'd2;
-        code_upper    = 1'b1;
-        early_payload = 1'b0;
+        layout_code_beat = 3'd2;
+        layout_upper     = 1'b1;
+        layout_early     = 1'b0;
       end
     endcase
   end
+
+  logic [2:0] code_beat_q;
+  logic       code_upper_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      layout_name_server_q <= 1'b0;
+      code_beat_q          <= 3'd1;
+      code_upper_q         <= 1'b1;
+      early_payload        <= 1'b0;
+    end else if (accept) begin
+      layout_name_server_q <= frame_name_server;
+      code_beat_q          <= layout_code_beat;
+      code_upper_q         <= layout_upper;
+      early_payload        <= layout_early;
+    end
+  end
+
+  assign layout_name_server = frame_accepted && layout_name_server_q;
+  assign code_beat          = frame_accepted ? code_beat_q : 3'd1;
+  assign code_upper         = frame_accepted ? code_upper_q : 1'b1;
 
   // command code from the next beat
   logic [15:0][7:0] next_byte;
@@ -130,12 +154,14 @@ module ifr_rewrite
   assign code_low      = code_upper ? next_byte[9] : next_byte[1];
   assign next_in_frame = next_valid && !next.slot && !next.beat.first && !end_taken;
 
-  assign code_here = (state == CODE || (accept && frame_candidate && !frame_name_server))
+  assign code_here = (state == CODE
+                     || (accept && frame_candidate && !frame_name_server && frame_old_ext == 2'd0))
                   && next_in_frame
                   && next_index == code_beat;
 
   // The code word is the CRC word or lies beyond it in a frame that is too short.
-  assign code_missing = next.beat.last && ({1'b0, code_upper, 1'b0} + {1'b0, next.beat.empty}) >= 3'd3;
+  assign code_missing = next.beat.last
+                     && ({1'b0, code_upper, 1'b0} + {1'b0, next.beat.empty}) >= 3'd3;
   assign response     = layout_name_server && code_high[7];
 
   always_comb begin
@@ -267,7 +293,8 @@ module ifr_rewrite
   logic early_hold;
 
   assign waiting    = (state == TEMPLATE && template_rewrite) || state == WAIT || state == DECODE;
-  assign early_hold = state == WALK && pa_valid && !pa.slot && word_beat < pa_index && remaining != 4'd1;
+  assign early_hold = state == WALK && pa_valid && !pa.slot
+                   && word_beat < pa_index && remaining != 4'd1;
   assign hold_pa    = (waiting && pa_valid && !pa.slot && pa_index >= code_beat)
                    || early_hold
                    || (in_pa && !beyond_pa && remaining != 4'd1 && same_beat_next);

@@ -116,7 +116,7 @@ check-floorplan-negative: $(BUILD)/placed.odb
 # ---------------------------------------------------------------------------
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: bench early ci
 

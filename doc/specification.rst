@@ -267,7 +267,8 @@ exception frame alike.
 Virtual-fabric contexts
 =======================
 
-The engine holds ``VF_CONTEXTS`` contexts in flip-flops (32 in this design).
+The engine holds ``VF_CONTEXTS`` contexts in flip-flops, 16 in this design.
+The RTL supports 16 to 40.
 A context describes one virtual fabric as seen by the router.
 
 .. list-table:: Context fields (configuration data bits)
@@ -495,8 +496,9 @@ The following frames go to the control processor without a template:
 link-service replies (R_CTL 0x23 and TYPE 0x01, which include LS_ACC and
 LS_RJT), name-server responses (TYPE 0x20 with code bit 15 set, such as
 FS_ACC and FS_RJT), and link-service and name-server frames whose SOF does
-not start a sequence (the later frames of a multi-frame sequence). The
-engine keeps no exchange state, so it cannot tell what a reply lists.
+not start a sequence (the later frames of a multi-frame sequence), and
+requests that end before the beat holding their command code. The engine
+keeps no exchange state, so it cannot tell what a reply lists.
 
 The template's action then decides:
 

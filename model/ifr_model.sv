@@ -480,6 +480,7 @@ package ifr_model_pkg;
       bit          link_service;
       bit          name_server;
       logic [15:0] code;
+      logic        code_missing;
       bit          request;
       bit          to_processor;
       logic [1:0]  action;
@@ -544,7 +545,10 @@ package ifr_model_pkg;
         code = {8'd0, frame.data[payload]};
       if (name_server && payload + 9 < length)
         code = {frame.data[payload + 8], frame.data[payload + 9]};
-      request = sof_starts_sequence(frame.sof) &&
+      // a request that ends before the beat of its command code has no code
+      code_missing = (link_service && payload / 16 > (length - 1) / 16) ||
+                     (name_server && (payload + 8) / 16 > (length - 1) / 16);
+      request = sof_starts_sequence(frame.sof) && !code_missing &&
                 ((link_service && routing == 8'h22) || (name_server && !code[15]));
       to_processor = (link_service || name_server) && !request;
       listed_failed = 1'b0;

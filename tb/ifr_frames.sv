@@ -279,6 +279,7 @@ package ifr_frames_pkg;
     int           first_beat;
     bit           expect_output;
     int           gap;
+    int           second_gap;
     bit           window;
     bit           stalled;
     int           intent;
@@ -297,6 +298,7 @@ package ifr_frames_pkg;
       first_beat = 0;
       expect_output = 1'b1;
       gap = 0;
+      second_gap = 0;
       window = 1'b0;
       stalled = 1'b0;
       intent = -1;
@@ -341,6 +343,8 @@ package ifr_frames_pkg;
   localparam logic [15:0] NS_GPN_ID      = 16'h0112;
   localparam logic [15:0] NS_GNN_ID      = 16'h0113;
   localparam logic [15:0] NS_GID_FT      = 16'h0171;
+  localparam logic [15:0] NS_GID_PN      = 16'h0121;
+  localparam logic [15:0] NS_GID_NN      = 16'h0131;
   localparam logic [15:0] NS_RPN_ID      = 16'h0212;
   localparam logic [15:0] NS_RFT_ID      = 16'h0217;
   localparam logic [15:0] NS_FS_ACC      = 16'h8002;
@@ -429,6 +433,18 @@ package ifr_frames_pkg;
       command_t commands [$];
       for (int index = 0; index < 4; index++)
         commands.push_back(command(OP_READ, TABLE_COUNTER, 8'(index), '0));
+      send_commands(commands, name);
+    endfunction
+
+    // every context, port VF_ID and counter, all zero after a reset
+    function void read_reset_state(string name);
+      command_t commands [$];
+      for (int index = 0; index < VF_CONTEXTS; index++)
+        commands.push_back(command(OP_READ, TABLE_CONTEXT, 8'(index), '0));
+      for (int index = 0; index < 4; index++) begin
+        commands.push_back(command(OP_READ, TABLE_PORT_VF, 8'(index), '0));
+        commands.push_back(command(OP_READ, TABLE_COUNTER, 8'(index), '0));
+      end
       send_commands(commands, name);
     endfunction
 
@@ -541,10 +557,10 @@ package ifr_frames_pkg;
       set_context(5, 1, 12'h7ff, 8'he4, 7'h40, 1, 1, 8'd0);
       set_context(6, 1, 12'h002, 8'h77, 7'h12, 0, 1, 8'd5);
       set_context(7, 0, 12'h0d0, 8'h30, 7'h30, 0, 0, 8'd0);
-      set_context(19, 1, 12'h444, 8'h44, 7'h44, 1, 0, 8'd2);
-      set_context(29, 1, 12'hfff, 8'hfe, 7'h2a, 1, 0, 8'd3);
-      set_context(31, 1, 12'habc, 8'h05, 7'h00, 1, 1, 8'd255);
-      fabrics = '{1, 2, 4, 5, 31, 29};
+      set_context(9, 1, 12'h444, 8'h44, 7'h44, 1, 0, 8'd2);
+      set_context(13, 1, 12'hfff, 8'hfe, 7'h2a, 1, 0, 8'd3);
+      set_context(15, 1, 12'habc, 8'h05, 7'h00, 1, 1, 8'd255);
+      fabrics = '{1, 2, 4, 5, 15, 13};
       port_default[0] = 12'h001;
       port_default[1] = 12'h002;
       port_default[2] = 12'h0a3;
@@ -1265,6 +1281,67 @@ package ifr_frames_pkg;
         frames_between(damaged[index], damaged[(index + 3) % 8], 1, "clean again", CLASS_FORWARD);
     endfunction
 
+    // Single errors at data, check and parity positions in one entry of every bank,
+    // each read back and used by header and listed-ID lookups before the next. Entries
+    // 0 to 3 are R2P banks 0 to 3, entries 4 and 5 are P2R banks 0 and 1.
+    function void ecc_banks();
+      command_t    writes [$];
+      command_t    reads [$];
+      ifr_device   chosen [6];
+      ifr_device   device;
+      ifr_device   source;
+      ifr_device   target;
+      ifr_device   sender;
+      ifr_device   receiver;
+      logic [23:0] id;
+      bit          r2p;
+      int          positions [8][2];
+      positions = '{'{0, 0}, '{1, 2}, '{3, 5}, '{8, 16}, '{31, 29}, '{32, 32}, '{50, 40}, '{63, 47}};
+      foreach (chosen[entry])
+        chosen[entry] = null;
+      foreach (devices[index]) begin
+        if (chosen[devices[index].bank] == null)
+          chosen[devices[index].bank] = devices[index];
+        if (chosen[4 + devices[index].index[8]] == null)
+          chosen[4 + devices[index].index[8]] = devices[index];
+      end
+
+      foreach (positions[step_index]) begin
+        writes.delete();
+        reads.delete();
+        foreach (chosen[entry]) begin
+          device = chosen[entry];
+          r2p = entry < 4;
+          writes.push_back(r2p ? raw_r2p(device, flip(stored_r2p(device), R2P_DATA_BITS, positions[step_index][0]))
+                               : raw_p2r(device, flip(stored_p2r(device), P2R_DATA_BITS, positions[step_index][1])));
+          reads.push_back(r2p ? command(OP_READ, 4'(entry), device.address, '0)
+                              : command(OP_READ, 4'(TABLE_P2R0 + entry - 4), device.index[7:0], '0));
+        end
+        send_commands(writes, $sformatf("single errors at positions %0d and %0d", positions[step_index][0],
+                                        positions[step_index][1]));
+        send_commands(reads, "read corrected entries");
+
+        // the R2P entry as the source, the P2R entry as the target, as header and listed IDs
+        foreach (chosen[entry]) begin
+          device = chosen[entry];
+          r2p = entry < 4;
+          sender = pick_device(r2p ? fabric_of(device) : random_range(0, fabrics.size() - 1));
+          receiver = pick_device(r2p ? random_range(0, fabrics.size() - 1) : fabric_of(device));
+          source = r2p ? device : sender;
+          target = r2p ? receiver : device;
+          frames_between(source, target, 1, "header lookup of an entry with a single error", CLASS_FORWARD);
+          id = r2p ? device.real_id : proxy_id(fabric_of(sender), device);
+          send_as(logo_frame(sender, receiver, id, EXT_VFT), "listed ID of an entry with a single error",
+                  CLASS_FORWARD);
+        end
+      end
+
+      writes.delete();
+      foreach (chosen[entry])
+        append(writes, device_commands(chosen[entry]));
+      send_commands(writes, "entries repaired");
+    endfunction
+
     function void rewrite();
       command_t      commands [$];
       ifr_frame_spec spec;
@@ -1355,6 +1432,44 @@ package ifr_frames_pkg;
       append(commands, device_commands(stranger));
       send_commands(commands, "entry repaired");
 
+      // Name-server lists in the CT header (words 0 and 1, IN_ID). Without an
+      // extended header, or with two, these words sit in the beat before the code.
+      commands.delete();
+      commands.push_back(template_write(template_index(1, NS_GID_PN), template_word(ACTION_REWRITE, 0, 1, 2)));
+      commands.push_back(template_write(template_index(1, NS_GID_NN), template_word(ACTION_REWRITE, 1, 3, 2)));
+      send_commands(commands, "CT header templates");
+      for (ext = EXT_NONE; ext <= EXT_IFR_VFT; ext++) begin
+        for (int shape = 0; shape < 2; shape++) begin
+          source = pick_device(source_fabric(ext));
+          target = pick_device(random_range(0, fabrics.size() - 1));
+          spec = traffic_spec(source, target, ext);
+          spec.set_routing(random_chance(50) ? 8'h02 : 8'h03, 8'h20);
+          spec.sof = 4'(random_chance(50) ? 5 : 7);
+          spec.add_id(listed_id(source, target));
+          spec.add_id(listed_id(source, target));
+          spec.add_word({shape == 0 ? NS_GID_PN : NS_GID_NN, 16'h0040});
+          spec.add_word(32'h00000000);
+          spec.add_id(listed_id(source, target));
+          spec.add_random(4 * random_range(0, 4));
+          send_as(spec.build(), $sformatf("CT header list %0d ext %0d", shape, ext), CLASS_FORWARD);
+        end
+      end
+
+      // Name-server requests that end before their code go to the control processor
+      // here. The specification gives no code for them, so template 0x80 (the index
+      // of code 0) is left at its reset value and both readings agree.
+      for (int shape = 0; shape < 6; shape++) begin
+        ext = shape % 2 == 0 ? EXT_NONE : (shape % 4 == 1 ? EXT_VFT_IFR : EXT_IFR_VFT);
+        source = pick_device(source_fabric(ext));
+        target = pick_device(random_range(0, fabrics.size() - 1));
+        spec = traffic_spec(source, target, ext);
+        spec.set_routing(random_chance(50) ? 8'h02 : 8'h03, 8'h20);
+        spec.sof = 4'(random_chance(50) ? 5 : 7);
+        spec.add_random(4 * (shape % 3 == 0 ? 0 : 1));
+        send_as(spec.build(), $sformatf("name-server request ending before its code, ext %0d", ext),
+                CLASS_EXCEPTION);
+      end
+
       // proxy IDs in the payload: destination VF must match
       for (int count = 0; count < 4; count++) begin
         source = pick_device(count);
@@ -1403,6 +1518,8 @@ package ifr_frames_pkg;
       ifr_device     moved;
       context_t      changed;
       logic [63:0]   value;
+
+      template_sweep();
 
       // every table: write, read back, raw read, and the scratch entries cleared after
       for (int bank = 0; bank < 4; bank++) begin
@@ -1453,11 +1570,11 @@ package ifr_frames_pkg;
       commands.delete();
       commands.push_back(command(OP_READ, TABLE_TEMPLATE, 8'hee, '0));
       commands.push_back(command(OP_RAW_READ, TABLE_TEMPLATE, 8'hef, '0));
-      commands.push_back(command(OP_READ, TABLE_CONTEXT, 8'd31, '0));
+      commands.push_back(command(OP_READ, TABLE_CONTEXT, 8'(VF_CONTEXTS - 1), '0));
       commands.push_back(command(OP_READ, TABLE_CONTEXT, 8'd0, '0));
       send_commands(commands, "template and context reads");
       commands.delete();
-      commands.push_back(command(OP_WRITE, TABLE_CONTEXT, 8'd30, {23'd0, 1'b1, 12'h3c3, 8'h5a, 7'h2d, 1'b1, 1'b0,
+      commands.push_back(command(OP_WRITE, TABLE_CONTEXT, 8'd14, {23'd0, 1'b1, 12'h3c3, 8'h5a, 7'h2d, 1'b1, 1'b0,
                                                                    3'd0, 8'h81}));
       commands.push_back(command(OP_WRITE, TABLE_COUNTER, 8'd0, 64'h1234));
       commands.push_back(command(OP_WRITE, TABLE_COUNTER, 8'd1, 64'hfffe));
@@ -1466,7 +1583,7 @@ package ifr_frames_pkg;
       commands.delete();
       for (int port = 0; port < 4; port++)
         commands.push_back(command(OP_READ, TABLE_PORT_VF, 8'(port), '0));
-      commands.push_back(command(OP_READ, TABLE_CONTEXT, 8'd30, '0));
+      commands.push_back(command(OP_READ, TABLE_CONTEXT, 8'd14, '0));
       send_commands(commands, "port VF reads");
       read_counters("counters after writes");
 
@@ -1483,7 +1600,7 @@ package ifr_frames_pkg;
       commands.delete();
       commands.push_back(command(4'd15, 4'd15, 8'd0, '0));
       commands.push_back(command(OP_WRITE, 4'd12, 8'd0, '0));
-      commands.push_back(command(OP_READ, TABLE_CONTEXT, 8'd32, '0));
+      commands.push_back(command(OP_READ, TABLE_CONTEXT, 8'(VF_CONTEXTS), '0));
       commands.push_back(command(OP_WRITE, TABLE_CONTEXT, 8'd255, '1));
       send_commands(commands, "bad opcode, table, context address");
       commands.delete();
@@ -1583,6 +1700,57 @@ package ifr_frames_pkg;
       end
     endfunction
 
+    // A short request through every template index: link-service codes 0x00 to 0x7F,
+    // then name-server codes for indices 0x80 to 0xFF.
+    function ifr_frame template_frame(logic [7:0] index);
+      ifr_frame_spec spec;
+      ifr_device     source;
+      ifr_device     target;
+      logic [15:0]   code;
+      logic [1:0]    low;
+      int            ext;
+      ext = random_ext();
+      source = pick_device(source_fabric(ext));
+      target = pick_device(random_range(0, fabrics.size() - 1));
+      if (!index[7]) begin
+        spec = link_service_spec(source, target, ext, 8'h22);
+        spec.add_word({random_chance(50), index[6:0], 24'(random32())});
+        spec.add_random(4 * random_range(0, 3));
+      end else begin
+        low = 2'(random32());
+        code = {1'b0, 5'(random32()), index[6:5] ^ low, 1'(random32()), low, index[4:0]};
+        spec = name_server_spec(source, target, ext, code);
+        spec.add_random(4 * random_range(0, 3));
+      end
+      return spec.build();
+    endfunction
+
+    // Every template action, written through the command set and read back by a frame.
+    // Pass and a count-0 rewrite both forward, so between them every action bit is seen
+    // at 0 and at 1, and the last round sends each index to the control processor.
+    function void template_sweep();
+      command_t     commands [$];
+      logic [1:0]   action;
+      frame_class_t intent;
+      for (int round = 0; round < 3; round++) begin
+        commands.delete();
+        for (int index = 0; index < 256; index++) begin
+          case (round)
+            0:       action = ACTION_PASS;
+            1:       action = ACTION_REWRITE;
+            default: action = index % 2 == 0 ? 2'd0 : 2'd3;
+          endcase
+          commands.push_back(template_write(8'(index), template_word(action, random_range(0, 31),
+                                                                     random_range(0, 15), 0)));
+        end
+        send_commands(commands, $sformatf("template sweep round %0d", round));
+        intent = round < 2 ? CLASS_FORWARD : CLASS_EXCEPTION;
+        for (int index = 0; index < 256; index++)
+          send_as(template_frame(8'(index)), $sformatf("template %02x, round %0d", index, round), intent);
+      end
+      send_commands(template_commands(), "templates restored");
+    endfunction
+
     function void crc();
       ifr_frame_spec spec;
       ifr_frame      frame;
@@ -1618,6 +1786,19 @@ package ifr_frames_pkg;
         frame.eof = 3'(code);
         flip_byte(frame, frame.data.size() - 1, 8'h10);
         send_as(frame, $sformatf("configuration, eof %0d, bad CRC", code), CLASS_CONFIG);
+      end
+    endfunction
+
+    // Long pauses after the first beat and before a frame, so that first beats wait at
+    // the parse stage and frames reach an empty pipeline.
+    function void pauses(int count);
+      string name;
+      for (int index = 0; index < count; index++) begin
+        if (index % 3 == 0)
+          send(rewrite_frame(random_range(0, 4), random_ext()), "rewrite after a pause", random_range(12, 40));
+        else
+          send(mixed_frame(1'b1, name), {name, " after a pause"}, random_chance(50) ? 0 : random_range(12, 40));
+        queue[$].second_gap = random_chance(60) ? random_range(1, 30) : 0;
       end
     endfunction
 

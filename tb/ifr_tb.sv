@@ -15,6 +15,7 @@ module ifr_tb;
   localparam longint INIT_LIMIT     = 1000;
   localparam longint STUCK_LIMIT    = 3000;
   localparam int  MAX_FRAME_BYTES   = 2200;
+  localparam real SCAN_PERIOD       = 40.0;
 
   // ports
   logic         pll_clk;
@@ -101,7 +102,7 @@ module ifr_tb;
 
   initial begin
     scan_clk = 1'b0;
-    forever #20.0 scan_clk = ~scan_clk;
+    forever #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
   end
 
   // bench state
@@ -113,6 +114,7 @@ module ifr_tb;
   int          record_count;
   longint      cycle;
   bit          slow_clock = 1'b0;
+  bit          scan_clock = 1'b0;
   event        step_done;
 
   bit          reset_request;
@@ -189,7 +191,9 @@ module ifr_tb;
   initial begin
     cycle = 0;
     forever begin
-      if (slow_clock)
+      if (scan_clock)
+        @(posedge scan_clk);
+      else if (slow_clock)
         @(posedge pll_div2_clk);
       else
         @(posedge pll_clk);
@@ -360,6 +364,11 @@ module ifr_tb;
         return;
       end
       begin_record(traffic.queue.pop_front());
+    end else if (beat_index == 1 && current.second_gap > 0) begin
+      current.second_gap--;
+      current.stalled = 1'b1;
+      drive_idle();
+      return;
     end else if (gap_percent > 0 && random_chance(gap_percent)) begin
       current.stalled = 1'b1;
       drive_idle();
@@ -606,6 +615,8 @@ module ifr_tb;
   endtask
 
   function automatic real step_period();
+    if (scan_clock)
+      return SCAN_PERIOD;
     return slow_clock ? 2.0 * period_ns : period_ns;
   endfunction
 
@@ -679,6 +690,7 @@ module ifr_tb;
 
   task automatic start_run(bit slow);
     power_up(slow);
+    traffic.read_reset_state("state after power-up");
     traffic.configure_topology();
     wait_drain();
   endtask
@@ -720,6 +732,8 @@ module ifr_tb;
     check_counter(COUNTER_DOUBLE, "double errors");
     traffic.ecc_repair();
     read_counters("counters");
+    traffic.ecc_banks();
+    read_counters("counters after single errors in every bank");
   endtask
 
   task automatic run_backpressure();
@@ -735,6 +749,9 @@ module ifr_tb;
     wait_sent();
     ready_percent = 25;
     traffic.backpressure(100);
+    wait_drain();
+    ready_percent = 70;
+    traffic.pauses(40);
     wait_drain();
     gap_percent = 0;
     ready_percent = 100;
@@ -762,6 +779,7 @@ module ifr_tb;
     wait_drain();
 
     // tables are zero after reset
+    traffic.read_reset_state("state after reset");
     first = traffic.devices[0];
     second = traffic.devices[1];
     commands.push_back(command(OP_READ, 4'(first.bank), first.address, '0));
@@ -799,6 +817,7 @@ module ifr_tb;
       fail("in_ready high in the first cycle after reset");
     wait_init();
     wait_drain();
+    traffic.read_reset_state("state after reset");
     traffic.configure_topology();
     for (int count = 0; count < 10; count++)
       traffic.send(traffic.rewrite_frame(random_range(0, 4), traffic.random_ext()), "rewrite after reset");
@@ -815,11 +834,62 @@ module ifr_tb;
     if (!in_valid || !in_start || in_ready !== 1'b0)
       fail("no access offered in the first cycle after the second reset");
     wait_init();
+    traffic.read_reset_state("state after reset");
     traffic.configure_topology();
     for (int count = 0; count < 10; count++)
       traffic.send(traffic.data_frame(traffic.random_ext(), 4 * random_range(0, 60)),
                    "after a reset in the initialization");
     read_counters("counters");
+
+    // Reset in test mode, where scan_clk runs the engine and rst_n bypasses the
+    // synchronizers, then back to pll_clk, which passes through reset again.
+    for (int phase = 0; phase < 2; phase++) begin
+      if (phase == 0) begin
+        enter_test_mode();
+        reset_engine(4);
+      end else begin
+        leave_test_mode();
+      end
+      wait_init();
+      traffic.read_reset_state(phase == 0 ? "state after reset in test mode" : "state after leaving test mode");
+      traffic.configure_topology();
+      for (int count = 0; count < 6; count++)
+        traffic.send(traffic.data_frame(traffic.random_ext(), 4 * random_range(0, 40)),
+                     phase == 0 ? "in test mode" : "after test mode");
+      traffic.send(traffic.rewrite_frame(random_range(0, 4), traffic.random_ext()), "rewrite around test mode");
+      read_counters("counters");
+    end
+  endtask
+
+  // scan_mode changes only while scan_clk is low
+  task automatic enter_test_mode();
+    wait_drain();
+    @(negedge scan_clk);
+    #1;
+    scan_mode = 1'b1;
+    scan_clock = 1'b1;
+    wait_steps(2);
+    $display("note: test mode entered at cycle %0d", cycle);
+  endtask
+
+  // The synchronizers were held cleared, so the engine is in reset as soon as
+  // scan_mode falls, and the model is reset with it.
+  task automatic leave_test_mode();
+    wait_drain();
+    @(negedge scan_clk);
+    #1;
+    scan_mode = 1'b0;
+    scan_clock = 1'b0;
+    init_done = 1'b0;
+    model.reset();
+    release_cycle = cycle;
+    #0.5;
+    if (in_ready !== 1'b0 || out_valid !== 1'b0)
+      fail("in_ready or out_valid high right after leaving test mode");
+    @(step_done);
+    if (in_ready !== 1'b0)
+      fail("in_ready high in the first cycle after leaving test mode");
+    $display("note: test mode left at cycle %0d", cycle);
   endtask
 
   task automatic run_rate_switch();
@@ -889,6 +959,7 @@ module ifr_tb;
     beat_index = 0;
     record_count = 0;
     slow_clock = 1'b0;
+    scan_clock = 1'b0;
     reset_request = 1'b0;
     init_done = 1'b0;
     release_cycle = 0;

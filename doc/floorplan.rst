@@ -79,9 +79,10 @@ The cells take about 620,000 um\ :sup:`2`, so the core needs
 mm\ :sup:`2`. At 1.5 to 1 that is 1,848 um by 1,232 um. The macros cover
 about a quarter of it, and the cells see a density of about 36% in the rest.
 
-These figures rest on the cell estimate. They are redone from the first
-synthesis, which has not been run yet, and the measured values go in the
-table below.
+These figures rest on the cell estimate. The table below gives the values
+of the synthesis and floorplan of run r03, from which the outline is now
+sized. The design came out larger than planned, so the core is about 6%
+larger than this estimate.
 
 .. list-table::
    :header-rows: 1
@@ -91,16 +92,24 @@ table below.
      - measured
    * - cell count
      - 31,000 (estimate)
-     - to be measured (first synthesis)
+     - 34,492 standard cells at 16 contexts (run r03)
    * - cell area
      - 620,000 um\ :sup:`2` (estimate)
-     - to be measured (first synthesis)
+     - 691,950 um\ :sup:`2` (run r03)
    * - core
      - 1,848 by 1,232 um
-     - to be measured (floorplan run)
+     - 1,905.12 by 1,270.08 um (run r03)
    * - utilization
      - 52%
-     - to be measured (floorplan run)
+     - 51.9% at the floorplan, 56.2% after placement (run r03)
+
+The number of contexts moves the size most, about 240 cells a context.
+At 32 contexts the first full synthesis (run r01) gave 38,525 standard
+cells, so the design uses 16, the smallest accepted number and the nearest
+to the plan. Even then it is 11% above the planned 31,000 cells, so the
+planned size is corrected to about 34,500 cells. Nothing was cut or added
+to reach a count. Each context costs the flops of its fields and its share
+of the two compare ports and the select trees.
 
 Macro rows
 ==========

@@ -106,7 +106,9 @@ The buffer manager must:
   ``in_cp`` is what lets a frame write the tables,
 - send only whole frames of whole words, each with at least the frame
   header and the CRC word after any extended headers, and so at least two
-  beats long,
+  beats long, and a link-service or name-server request only with its
+  command code before its CRC word, because the engine reads the code from
+  whatever bytes stand at its place in the end beat,
 - hold ``in_sof``, ``in_port`` and ``in_cp`` valid on the start beat and
   ``in_eof`` and ``in_empty`` on the end beat.
 
@@ -187,8 +189,8 @@ with their planned values. None of those runs has been made.
      - planned value
      - measured by
    * - core outline
-     - 1,848 by 1,232 um (estimate)
-     - first synthesis, then the floorplan
+     - 1,848 by 1,232 um (estimate); 1,905.12 by 1,270.08 um in run r03
+     - each placed run
    * - pin pitch on the north edge
      - about 6.4 um
      - pin placement (LEF)

@@ -1,0 +1,52 @@
+====
+Runs
+====
+
+Each row is one run of the flow on the full design, with the figures of
+its last stage. Slack is at the slow corner in the high mode unless the
+record says otherwise. A record of each run that decided something is
+beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - r01
+     - (not committed)
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 763,313
+     - ``r01_first_synthesis.rst``
+   * - r02
+     - (not committed)
+     - detailed placement
+     - -0.397, then +0.014
+     - -4.975, then 0
+     - not repaired
+     - 0 (estimate)
+     -
+     - 763,313
+     - ``r02_first_placement.rst``
+   * - r03
+     - c62e178
+     - detailed placement
+     - -0.068
+     - -0.306
+     - +0.069
+     - 0 (estimate)
+     -
+     - 691,946
+     - ``r03_placement_16_contexts.rst``

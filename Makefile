@@ -128,5 +128,13 @@ bench:
 early: $(BUILD)/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.odb -j 8
 
-ci: bench place early check-floorplan check-floorplan-negative
-	@echo "ci: 5 passed, 0 failed"
+CI_TARGETS := bench check-rate-switch check-rate-switch-negative check-four-state check-four-state-negative \
+  place early check-floorplan check-floorplan-negative
+
+ci:
+	@for target in $(CI_TARGETS); do $(MAKE) --no-print-directory $$target || exit 1; done
+	@echo "ci: $(words $(CI_TARGETS)) passed, 0 failed"
+
+# Later stages and the project's own checks
+-include mk/clock.mk
+-include mk/checks.mk

@@ -1,0 +1,70 @@
+# Scan stitching, clock tree and global route, after placement
+
+.PHONY: scan cts grt check-clock check-clock-negative
+
+CORNERS := slow fast
+MODE_CORNERS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(mode)_$(corner)))
+
+scan: $(BUILD)/scan.odb
+cts: $(BUILD)/cts.odb $(REPORTS)/cts_timing.summary
+	@cat $(REPORTS)/cts_timing.summary
+grt: $(BUILD)/grt.odb $(REPORTS)/grt_timing.summary
+	@cat $(REPORTS)/grt_overflow.txt $(REPORTS)/grt_timing.summary
+
+SCAN_INPUTS := $(BUILD)/placed.odb flow/lib/scan.tcl flow/lib/common.tcl $(FLOW_SETUP)
+CTS_INPUTS := $(BUILD)/scan.odb flow/$(DESIGN)/clock.tcl flow/lib/common.tcl $(FLOW_SETUP) \
+  $(MODES:%=constraints/%.sdc)
+GRT_INPUTS := $(BUILD)/cts.odb flow/lib/route.tcl flow/lib/common.tcl $(FLOW_SETUP) \
+  $(MODES:%=constraints/%.sdc)
+REPORT_INPUTS := flow/lib/report.tcl flow/lib/common.tcl $(FLOW_SETUP) $(MODES:%=constraints/%.sdc)
+
+$(BUILD)/scan.stamp: $(BUILD)/placed.odb FORCE
+	$(call stamp,$@,$(SCAN_INPUTS))
+
+$(BUILD)/cts.stamp: $(BUILD)/scan.odb FORCE
+	$(call stamp,$@,$(CTS_INPUTS))
+
+$(BUILD)/grt.stamp: $(BUILD)/cts.odb FORCE
+	$(call stamp,$@,$(GRT_INPUTS))
+
+$(BUILD)/cts_timing.stamp: $(BUILD)/cts.odb FORCE
+	$(call stamp,$@,$(BUILD)/cts.odb $(REPORT_INPUTS))
+
+$(BUILD)/grt_timing.stamp: $(BUILD)/grt.odb FORCE
+	$(call stamp,$@,$(BUILD)/grt.odb $(REPORT_INPUTS))
+
+$(BUILD)/scan.odb: $(BUILD)/scan.stamp
+	$(call run,scan,$(OPENROAD) flow/lib/scan.tcl)
+
+$(BUILD)/cts.odb: $(BUILD)/cts.stamp
+	$(call run,cts,$(OPENROAD) flow/$(DESIGN)/clock.tcl)
+
+$(BUILD)/grt.odb: $(BUILD)/grt.stamp
+	$(call run,grt,$(OPENROAD) flow/lib/route.tcl)
+
+# One session for each mode and corner, since a session with both corners
+# mixes their latencies on the generated clock.
+$(REPORTS)/%_timing.summary: $(BUILD)/%_timing.stamp
+	@mkdir -p $(LOGS) $(REPORTS) && ln -sfn $(RUN) $(BUILD)/logs/latest
+	@for pair in $(MODE_CORNERS); do \
+	  echo "$*_timing_$$pair: log in $(LOGS)/$*_timing_$$pair.log"; \
+	  STAGE=$* MODE=$${pair%_*} CORNER=$${pair#*_} $(OPENROAD) flow/lib/report.tcl \
+	    > $(LOGS)/$*_timing_$$pair.log 2>&1 || (tail -n 30 $(LOGS)/$*_timing_$$pair.log; exit 1); \
+	done
+	@cat $(MODE_CORNERS:%=$(REPORTS)/$*_timing_%.summary) > $@
+
+check-clock: $(BUILD)/cts.odb
+	@mkdir -p $(LOGS)
+	CLOCK_ODB=$(BUILD)/cts.odb $(OPENROAD) scripts/check_clock.tcl 2>&1 | tee $(LOGS)/check_clock.log
+
+# The check must fail on a copy of the tree with six delay cells ahead of one
+# SRAM's clock pin.
+check-clock-negative: $(BUILD)/cts.odb
+	@mkdir -p $(LOGS) $(BUILD)/negative
+	echo 'source flow/lib/common.tcl; source $(FLOW_SETUP); read_db $(BUILD)/cts.odb; read_timing_libraries; \
+	  set pin [[ord::get_db_block] findInst [lindex [instances_of $$r2p_master] 0]]/A_CLK; \
+	  for {set i 0} {$$i < 6} {incr i} {insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $$pin]}; \
+	  write_db $(BUILD)/negative/late_sram_clock.odb' | openroad -no_init -no_splash > $(LOGS)/check_clock_negative.log 2>&1
+	if CLOCK_ODB=$(BUILD)/negative/late_sram_clock.odb $(OPENROAD) scripts/check_clock.tcl \
+	  >> $(LOGS)/check_clock_negative.log 2>&1; then echo "check_clock passed a late SRAM clock"; exit 1; fi
+	grep "CLOCK MISS" $(LOGS)/check_clock_negative.log

@@ -32,7 +32,8 @@ mutant figures from commit ea6ed02, which has the same RTL.
 | mutants | 26 of 30 and 14 of 20 | 49 of 51 caught | sign-off mutants, CI |
 | clock insertion delay and skew | at most 2.7 ns and 0.6 ns | not measured (no clock tree yet) | |
 | static IR drop | at most 3% per rail | not measured (no routed database yet) | |
-| rate switch | within 8 slow cycles, no phase under 3.6 ns | not measured by a project test yet | |
+| rate switch, RTL | within 8 slow cycles, no phase under 3.6 ns | 2.46 cycles to LOW, 2.38 to HIGH, shortest phase 3.636 ns (zero-delay simulation; the netlist run with SDF delays is open) | `make check-rate-switch`, CI |
+| no unknown control output after reset, RTL | none | none in 338 samples; `in_ready` rises 259 cycles after reset | `make check-four-state`, CI |
 | scan | 16 chains within 10% | scan flops in place, chains not stitched | |
 
 ## Status
@@ -48,8 +49,9 @@ trial target in all three modes and passes the early sign-off of its
 constraints.
 
 Open, in `signoff/pending`: scan stitching, the clock tree, routing, GDS and
-the full sign-off run, the project's own checks of insertion delay and skew,
-of the rate switch on the netlist, of scan shift and of four-state reset,
+the full sign-off run, the project's own check of insertion delay and skew, the scan shift
+simulation, and the rate-switch and four-state checks on the final netlist
+(both pass on the RTL),
 and the high-mode setup miss of 0.068 ns on the configuration commit path.
 
 `VF_CONTEXTS` is 16, the accepted value nearest the planned size, since 32
@@ -77,6 +79,8 @@ in `$PDK_ROOT/ihp-sg13g2`. Build products go to `build/`.
 | `make floorplan` | outline, macros, pins and power grid, `build/ifr_engine/floorplan.odb` |
 | `make place` | global and detailed placement with timing in all three modes, `build/ifr_engine/placed.odb` |
 | `make check-floorplan` | the floorplan and settings check of the placed design |
+| `make check-rate-switch` | switch time and shortest `eng_clk` phase of the rate mux, in simulation |
+| `make check-four-state` | a four-state Icarus simulation in which no control output may be unknown after reset |
 
 A stage is redone only when the content of its inputs changes.
 

@@ -74,8 +74,10 @@ flip-flop. One slow cycle is two fast cycles.
 Going back, the slow side stops after at most 2.5 slow cycles, and the fast
 side starts after at most 3 fast cycles (1.5 slow cycles), 4.0 slow cycles
 in all. Both directions stay within the planned five slow cycles and leave
-at least three of the eight allowed. The rate-switch runs measure the
-actual figure, on RTL and on the final netlist, and neither has been run.
+at least three of the eight allowed. The rate-switch check
+(``make check-rate-switch``) measured 2.46 slow cycles to LOW and 2.38 back
+on the RTL in a zero-delay simulation, which has no synchronizer settling
+time. The run on the final netlist with SDF delays is still to be made.
 
 Phase limit
 -----------
@@ -249,4 +251,6 @@ frame length. In LOW the
 same count gives 1.1 GB/s against 850 MB/s for four 2GFC links. Frames
 with a rewrite template and configuration frames can stall the ingress,
 and the latency limits do not cover the frames behind them. The workload
-bench run measures the sustained rate, and it has not been run.
+bench run measures the sustained rate, 2,241 MB/s of line bytes at HIGH on
+the RTL, with first and last beats 8 and 9 cycles from the ingress port
+register to the egress port register.

@@ -167,7 +167,10 @@ part of the specification and the microarchitecture.
        5), ``backpressure`` (gaps in ``in_valid``)
 
 Names in code font are runs of the top-level testbench. A fix counts as
-shown when its run passes, and the results are kept with the run records.
-None of these runs had been made when this table was written. The
-rate-switch test on the final netlist needs the routed block and its SDF,
-so it comes last.
+shown when its run passes. All twelve runs pass on the RTL, in every CI
+build. R8 is shown so far in the bench's reset run, which leaves test mode
+and sees ``in_ready`` rise only after the initialization; the scan shift
+simulation through the stitched chains is still to be written. R10 is
+shown by the floorplan check and run r03. R11 is shown on the RTL by
+``make check-rate-switch`` without delays. The rate-switch test on the
+final netlist needs the routed block and its SDF, so it comes last.

@@ -92,10 +92,10 @@ larger than this estimate.
      - measured
    * - cell count
      - 31,000 (estimate)
-     - 34,492 standard cells at 16 contexts (run r03)
+     - 34,375 standard cells at 16 contexts (run r03)
    * - cell area
      - 620,000 um\ :sup:`2` (estimate)
-     - 691,950 um\ :sup:`2` (run r03)
+     - 691,506 um\ :sup:`2` (run r03)
    * - core
      - 1,848 by 1,232 um
      - 1,905.12 by 1,270.08 um (run r03)

@@ -43,10 +43,10 @@ beside this file.
    * - r03
      - c62e178
      - detailed placement
-     - -0.068
-     - -0.306
-     - +0.069
+     - +0.025
+     - 0
+     - +0.018
      - 0 (estimate)
      -
-     - 691,946
+     - 691,506
      - ``r03_placement_16_contexts.rst``

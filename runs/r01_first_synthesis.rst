@@ -22,7 +22,7 @@ to the egress port register, and every flop of the kit carries a reset
 pin.
 
 Decision: ``VF_CONTEXTS`` is set to 16, the accepted value nearest the
-planned size (run r03 gives 34,492 cells). The planned size is corrected
+planned size (run r03 gives 34,375 cells). The planned size is corrected
 in the floorplan description. No logic was removed or added for the count.
 
 Not checked in this run: timing, placement.

@@ -645,7 +645,10 @@ Counters
      - exception frames sent to the control processor
 
 A lookup is the header lookup of a frame or the lookup of one listed
-payload ID. Configuration reads are not counted. The counters are 16 bits,
+payload ID. Every frame but a configuration frame gets a header lookup, and
+the listed IDs of a rewrite template are looked up, even where the frame
+turns out to be an exception, and all of these lookups count.
+Configuration reads are not counted. The counters are 16 bits,
 saturate at 0xFFFF and reset to zero. A counter read is made while the
 configuration frame passes the parse stage, so it may or may not include
 the frames ahead of it that are still in the engine. To read a settled

@@ -41,6 +41,7 @@ $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 
 $(BUILD)/grt.odb: $(BUILD)/grt.stamp
 	$(call run,grt,$(OPENROAD) flow/lib/route.tcl)
+	@sed -n '/Final congestion report/,/^Total/p' $(LOGS)/grt.log > $(REPORTS)/grt_overflow.txt
 
 # One session for each mode and corner, since a session with both corners
 # mixes their latencies on the generated clock.
@@ -61,10 +62,13 @@ check-clock: $(BUILD)/cts.odb
 # SRAM's clock pin.
 check-clock-negative: $(BUILD)/cts.odb
 	@mkdir -p $(LOGS) $(BUILD)/negative
+	rm -f $(BUILD)/negative/late_sram_clock.odb
 	echo 'source flow/lib/common.tcl; source $(FLOW_SETUP); read_db $(BUILD)/cts.odb; read_timing_libraries; \
-	  set pin [[ord::get_db_block] findInst [lindex [instances_of $$r2p_master] 0]]/A_CLK; \
-	  for {set i 0} {$$i < 6} {incr i} {insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $$pin]}; \
-	  write_db $(BUILD)/negative/late_sram_clock.odb' | openroad -no_init -no_splash > $(LOGS)/check_clock_negative.log 2>&1
+	  set pin [lindex [instances_of $$r2p_master] 0]/A_CLK; \
+	  for {set i 0} {$$i < 6} {incr i} {insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $$pin] \
+	    -buffer_name late_sram_clock_$$i -net_name late_sram_clock_$$i}; \
+	  write_db $(BUILD)/negative/late_sram_clock.odb' | openroad -no_init -no_splash -threads 4 > $(LOGS)/check_clock_negative.log 2>&1
+	test -f $(BUILD)/negative/late_sram_clock.odb
 	if CLOCK_ODB=$(BUILD)/negative/late_sram_clock.odb $(OPENROAD) scripts/check_clock.tcl \
 	  >> $(LOGS)/check_clock_negative.log 2>&1; then echo "check_clock passed a late SRAM clock"; exit 1; fi
-	grep "CLOCK MISS" $(LOGS)/check_clock_negative.log
+	grep "CLOCK MISS .*A_CLK" $(LOGS)/check_clock_negative.log

@@ -4,7 +4,8 @@ Runs
 
 Each row is one run of the flow on the full design, with the figures of
 its last stage. Slack is at the slow corner in the high mode unless the
-record says otherwise. A record of each run that decided something is
+record says otherwise. Cell area is of the standard cells, placed (r03,
+r04) or synthesized (r01, r02). A record of each run that decided something is
 beside this file.
 
 .. list-table::
@@ -48,5 +49,15 @@ beside this file.
      - +0.018
      - 0 (estimate)
      -
-     - 691,506
+     - 796,546
      - ``r03_placement_16_contexts.rst``
+   * - r04
+     - c62e178 and the scripts of this run's commit
+     - global route
+     - -1.962 (-0.056 after the tree)
+     - -90.060
+     - -0.331 (fast)
+     - 0
+     -
+     - 841,249
+     - ``r04_scan_clock_tree_global_route.rst``

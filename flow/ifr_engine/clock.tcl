@@ -40,13 +40,58 @@ foreach master $macro_masters {
 }
 
 # Tree
-# Clusters of 8 and buffers at most 100 um apart keep every driver within
-# the Liberty fanout limit of 8. The gated branches hang below the root, so
-# the levels are balanced across them.
+# Clusters of 8 and buffers at most 200 um apart keep every driver within
+# the Liberty fanout limit of 8. The rate mux cells are fixed for the build,
+# since the builder otherwise drags the test mux to the middle of the die and
+# leaves the rate NAND to drive the whole way there.
+set clocking {}
+foreach inst [$block getInsts] {
+  if {[string match u_clocking.* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend clocking $inst
+  }
+}
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
-  -distance_between_buffers 100 -balance_levels -repair_clock_nets
+  -distance_between_buffers 200 -repair_clock_nets -dont_use_dummy_load
+foreach inst $clocking {
+  $inst setPlacementStatus PLACED
+}
 elapsed "clock tree"
+
+proc center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# PLL port nets
+# Each PLL clock reaches only its rate mux gate and a few flops next to its
+# pin. The builder still gives both a small balanced tree, which adds a
+# quarter of a nanosecond ahead of the engine tree, so those buffers go.
+# remove_buffers with no names strips every buffer, so the list is checked.
+set pll_buffers {}
+foreach port {pll_clk pll_div2_clk} {
+  set nets [list [[$block findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match clkbuf_* [$inst getName]]} {
+        lappend pll_buffers [$inst getName]
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+}
+if {[llength $pll_buffers]} {
+  remove_buffers {*}$pll_buffers
+}
+foreach name $pll_buffers {
+  if {[$block findInst $name] ne "NULL"} {
+    fail "tree buffer $name is still on a PLL clock"
+  }
+}
+puts "Removed [llength $pll_buffers] tree buffers from the PLL clocks"
 
 # SRAMs onto the register tree
 # Each SRAM takes the nearest leaf buffer of its own root net that still has
@@ -64,10 +109,6 @@ proc clock_root {net} {
     }
     set net [[$driver findITerm A] getNet]
   }
-}
-
-proc center {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 set leaves {}
@@ -116,6 +157,17 @@ foreach entry $sram_pins {
   puts [format "SRAM clock %s/A_CLK on %s, %.1f um away" [[$pin getInst] getName] [$best getName] [microns $best_distance]]
 }
 elapsed "SRAM clock pins"
+
+# Root drive
+# The builder puts the first buffers of both the register and the gate
+# trees in the middle of the die and leaves the test mux to drive the trunk
+# there, which took almost a nanosecond with the slew it passes on. A large
+# buffer beside the mux drives the trunk instead.
+set mux [$block findInst u_clocking.u_test_mux.u_cell]
+set root_net [[$mux findITerm X] getNet]
+lassign [center [$mux getBBox]] mux_x mux_y
+insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$root_net getName]] \
+  -location [list [microns $mux_x] [expr {[microns $mux_y] + $row_height}]] -buffer_name clkbuf_root_clk
 
 # Propagated clocks and port budgets on the built tree
 set ::clock_tree_built 1

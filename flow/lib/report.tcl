@@ -25,20 +25,20 @@ switch $corner {
   }
 }
 
-# Parasitics
-# Placement estimates after the tree. After global routing the route stage
-# leaves its SPEF, since the routes themselves are not kept in the database.
+# Constraints and parasitics
+# After global routing the route stage leaves a SPEF, since the routes are
+# not kept in the database. It is read after the SDC because a load set
+# later is timed wrongly until the SPEF is read again.
 set_parasitics_estimate
-if {$stage eq "grt"} {
-  read_spef $build/grt.spef
-} else {
+if {$stage ne "grt"} {
   estimate_parasitics -placement
 }
-
-# Constraints on the built tree
 set ::clock_tree_built 1
 read_sdc_strict constraints/$mode.sdc
 set_propagated_clock [all_clocks]
+if {$stage eq "grt"} {
+  read_spef $build/grt.spef
+}
 require_constrained $mode
 
 # Reports

@@ -30,11 +30,11 @@ mutant figures from commit ea6ed02, which has the same RTL.
 | size | about 31,000 cells planned (62,000 ceiling) | 34,375 cells at `VF_CONTEXTS` = 16 | r01, r03 |
 | coverage of the RTL | 90% of lines and branches | 100% (919 lines, 443 branches) | sign-off coverage, CI |
 | mutants | 26 of 30 and 14 of 20 | 49 of 51 caught | sign-off mutants, CI |
-| clock insertion delay and skew | at most 2.7 ns and 0.6 ns | not measured (no clock tree yet) | |
+| clock insertion delay and skew, high and low | at most 2.7 ns and 0.6 ns | 2.538 and 2.547 ns, skew 0.425 ns, with placement parasitics after the tree (the routed database is open) | r04, `make check-clock` |
 | static IR drop | at most 3% per rail | not measured (no routed database yet) | |
 | rate switch, RTL | within 8 slow cycles, no phase under 3.6 ns | 2.46 cycles to LOW, 2.38 to HIGH, shortest phase 3.636 ns (zero-delay simulation; the netlist run with SDF delays is open) | `make check-rate-switch`, CI |
 | no unknown control output after reset, RTL | none | none in 338 samples; `in_ready` rises 259 cycles after reset | `make check-four-state`, CI |
-| scan | 16 chains within 10% | scan flops in place, chains not stitched | |
+| scan | 16 chains within 10% | 16 chains of 378 or 379 flops (the shift simulation is open) | r04 |
 
 ## Status
 
@@ -48,10 +48,16 @@ queued. It is listed here rather than hidden. The placed design meets the
 setup target in all three modes with 25 ps to spare in high and passes the early sign-off of its
 constraints.
 
-Open, in `signoff/pending`: scan stitching, the clock tree, routing, GDS and
-the full sign-off run, the project's own check of insertion delay and skew, the scan shift
-simulation, and the rate-switch and four-state checks on the final netlist
-(both pass on the RTL).
+The first run past placement (r04) stitched the 16 chains, built the clock
+tree within its insertion and skew targets, and routed globally with no
+overflow, but high-mode setup at global route is -1.962 ns and hold
+-0.331 ns, because routes detour round the macro rows and nothing is yet
+repaired with global-route parasitics.
+
+Open, in `signoff/pending`: repair at global route, detailed routing, GDS
+and the full sign-off run, the clock check on the routed database, the scan
+shift simulation, and the rate-switch and four-state checks on the final
+netlist (both pass on the RTL).
 
 `VF_CONTEXTS` is 16, the accepted value nearest the planned size, since 32
 gave 38,525 cells (run r01). At 16 the design is still 11% above the planned
@@ -80,6 +86,8 @@ in `$PDK_ROOT/ihp-sg13g2`. Build products go to `build/`.
 | `make check-floorplan` | the floorplan and settings check of the placed design |
 | `make check-rate-switch` | switch time and shortest `eng_clk` phase of the rate mux, in simulation |
 | `make check-four-state` | a four-state Icarus simulation in which no control output may be unknown after reset |
+| `make scan cts grt` | chain stitching, clock tree with repair at both corners, global route (not in CI) |
+| `make check-clock` | insertion delay and skew to every flop and SRAM clock pin, high and low modes |
 
 A stage is redone only when the content of its inputs changes.
 

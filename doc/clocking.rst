@@ -115,8 +115,11 @@ flip-flops shift in SHIFT.
 The insertion delay, from the clock pins to every flip-flop and SRAM, must
 stay at most 2.7 ns in HIGH and in LOW, because the neighbouring block's
 budget assumes it. The estimate is 2.4 to 2.5 ns, so one more level of
-clock gating would reach the limit. The skew target is 0.6 ns. Both
-figures are to be measured after the first clock tree.
+clock gating would reach the limit. The skew target is 0.6 ns. The first
+tree (run r04) gave 2.113 to 2.538 ns in HIGH and 2.122 to 2.547 ns in LOW,
+with 0.425 ns of skew, measured by the project's clock check with
+placement parasitics. The final figures come from the routed
+database, which is not yet made.
 
 Resets
 ======

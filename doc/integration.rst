@@ -89,7 +89,9 @@ To balance against the engine, the top can take the engine's clock
 insertion delay, from its clock pins to every flip-flop and SRAM, as at
 most 2.7 ns in both HIGH and LOW, which is what the neighbouring block's
 budget assumes. The estimate is 2.4 to 2.5 ns and the skew target is
-0.6 ns. Both figures are to be measured after the first clock tree.
+0.6 ns. The first tree (run r04) gave at most 2.538 ns in HIGH and
+2.547 ns in LOW, with 0.425 ns of skew, with placement parasitics. The
+final figures come from the routed database, which is not yet made.
 
 Buffer manager
 ==============

@@ -61,3 +61,13 @@ beside this file.
      -
      - 841,249
      - ``r04_scan_clock_tree_global_route.rst``
+   * - r05
+     - the commit of this record
+     - global route, repaired
+     - -1.392
+     - -50.454
+     - -0.226 (fast)
+     - 0
+     -
+     -
+     - ``r05_repair_at_global_route.rst``

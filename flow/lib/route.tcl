@@ -5,9 +5,15 @@ set build $::env(BUILD_DIR)
 set reports $build/reports
 set_thread_count 4
 
-# Design
+# Design at the slow and the fast corner
 read_db $build/cts.odb
-read_timing_libraries
+define_corners slow fast
+read_liberty -corner slow $cell_lib
+read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach master $macro_masters {
+  read_liberty -corner slow $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+  read_liberty -corner fast $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
 set ::clock_tree_built 1
 read_sdc_strict constraints/$main_mode.sdc
 set_propagated_clock [all_clocks]
@@ -20,6 +26,26 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -verbose -congestion_report_file $reports/grt_congestion.rpt
 elapsed "global route"
+
+# Repair with global-route parasitics
+# Routes detour round the macro rows, so nets that placement saw as short
+# are long here. Each repair is legalized and its nets routed again.
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+elapsed "electrical repair"
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.04 -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion.rpt
+elapsed "timing repair"
+check_placement -verbose
+global_connect
+require_supplies
 
 # Parasitics for the timing reports
 estimate_parasitics -global_routing -spef_file $build/grt.spef

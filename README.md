@@ -50,11 +50,12 @@ constraints.
 
 The first run past placement (r04) stitched the 16 chains, built the clock
 tree within its insertion and skew targets, and routed globally with no
-overflow, but high-mode setup at global route is -1.962 ns and hold
--0.331 ns, because routes detour round the macro rows and nothing is yet
-repaired with global-route parasitics.
+overflow, but high-mode setup at global route was -1.962 ns and hold
+-0.331 ns, because routes detour round the macro rows. Repair with
+global-route parasitics (r05) brought them to -1.392 ns and -0.226 ns, and
+the repair's own session saw -0.328 ns, a gap not yet explained.
 
-Open, in `signoff/pending`: repair at global route, detailed routing, GDS
+Open, in `signoff/pending`: timing at global route, detailed routing, GDS
 and the full sign-off run, the clock check on the routed database, the scan
 shift simulation, and the rate-switch and four-state checks on the final
 netlist (both pass on the RTL).

@@ -364,6 +364,7 @@ switch $view {
     # Port registers
     # Registers that take a stream input or drive a stream output, with no
     # register between. The scan ports reach every flop and are left out.
+    set all_stream_inputs $stream_inputs
     foreach ports {stream_inputs stream_outputs} {
       set kept {}
       foreach port [set $ports] {
@@ -386,15 +387,19 @@ switch $view {
     puts $channel "# Rising arrival of $clock in mode $mode at the $corner corner, early and late (ns)"
     puts $channel "clock $clock"
 
-    # Transition at the clock ports from the budget's driver, for the model
+    # Transition at the clock ports and the budgeted inputs from the budget's
+    # driver, for the model
+    set driven $all_stream_inputs
     foreach source_clock [all_clocks] {
       foreach source [get_property $source_clock sources] {
         if {[sta::Pin_is_top_level_port $source]} {
-          set port [get_ports [get_full_name $source]]
-          puts $channel "transition [get_full_name $port] [lmap property {slew_min_rise slew_max_rise slew_min_fall slew_max_fall} \
-            {get_property $port $property}]"
+          lappend driven [get_ports [get_full_name $source]]
         }
       }
+    }
+    foreach port $driven {
+      puts $channel "transition [get_full_name $port] [lmap property {slew_min_rise slew_max_rise slew_min_fall slew_max_fall} \
+        {get_property $port $property}]"
     }
     puts $channel [format "mean %.6f" $mean]
     puts $channel "procedure $procedure_pin"
@@ -524,9 +529,8 @@ switch $view {
     set dropped {^\s*(set_driving_cell|source |set \w+ \[at_mean_arrival |set_(input|output)_delay)}
     set sdc $build/${design}_${mode}_model.sdc
     write_text $sdc [join [lsearch -all -inline -not -regexp [split $text \n] $dropped] \n]
-    if {![regexp -- {-master_clock\s+(\w+)} $text -> master] || ![regexp -line {^set_driving_cell (.+) \[all_inputs\]$} \
-      $text -> driver]} {
-      fail "constraints/$mode.sdc: no master clock of eng_clk or no input driver"
+    if {![regexp -- {-master_clock\s+(\w+)} $text -> master]} {
+      fail "constraints/$mode.sdc: no master clock of eng_clk"
     }
 
     set ::clock_tree_built 1
@@ -534,10 +538,11 @@ switch $view {
     delete_generated_clock [get_clocks eng_clk]
     set_propagated_clock [all_clocks]
 
-    # Clock ports
-    # The clock ports get the transition that the budget's driver gives
-    # them on the routed block, so that the tree is timed as in sign-off
-    # without the driver's own delay in every arc.
+    # Clock ports and inputs
+    # The clock ports and the budgeted inputs get the transition that the
+    # budget's driver gives them on the routed block, so that the tree and
+    # the input paths are timed as in sign-off without the driver's own
+    # delay, which the top adds at the model's pin capacitance.
     foreach row [split [read_text $reports/arrival_${mode}_$corner.txt] \n] {
       if {[lindex $row 0] eq "transition"} {
         set port [get_ports [lindex $row 1]]
@@ -554,11 +559,10 @@ switch $view {
     # Setup and hold at the inputs, with the derates
     # write_timing_model leaves the derates out. A check is not derated at
     # the top, so each budgeted input's setup and hold are timed again here,
-    # from an input delay of 0 on the master clock and the budget's driver,
+    # from an input delay of 0 on the master clock and the driver's transition,
     # and replace the model's values. Delay arcs keep their nominal values
     # and take the chip's derates like any other cell.
     set_clock_uncertainty 0 [get_clocks $master]
-    set_driving_cell {*}$driver $stream_inputs
     set_input_delay 0 -clock $master $stream_inputs
     set period [get_property [get_clocks $master] period]
     set checks {}

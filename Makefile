@@ -164,8 +164,9 @@ ci:
 	@echo "ci: $(words $(CI_TARGETS)) passed, 0 failed"
 
 # Every result from a clean checkout to GDS and the hand-off views, then the
-# full sign-off run and the project's own checks. Each failure is listed at
-# the end rather than stopping the rest.
+# full sign-off run, which records its figures in runs/signoff.csv, beside
+# the project's own checks. Each failure is listed at the end rather than
+# stopping the rest.
 SIGNOFF_CHECKS := check-floorplan check-floorplan-negative check-clock check-clock-negative \
   check-scan check-scan-negative check-rate-switch check-rate-switch-negative \
   check-rate-switch-netlist check-rate-switch-netlist-negative \
@@ -175,9 +176,12 @@ SIGNOFF_CHECKS := check-floorplan check-floorplan-negative check-clock check-clo
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory gds views
-	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 || failed="$$failed signoff"; \
+	@mkdir -p $(LOGS); failed=""; \
+	echo "signoff run: log in $(LOGS)/signoff.log"; \
+	signoff run $(SIGNOFF_CONFIG) --record -j 8 > $(LOGS)/signoff.log 2>&1 & run=$$!; \
 	for target in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
+	wait $$run || failed="$$failed signoff"; \
+	tail -n 60 $(LOGS)/signoff.log; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: sign-off run and $(words $(SIGNOFF_CHECKS)) own checks passed"
 

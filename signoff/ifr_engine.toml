@@ -57,3 +57,8 @@ reason = "in SHIFT the reset synchronizers are held clear and bypassed, so rst_n
 
 [power]
 workload = "test=workload"
+
+# The kit's extra rules are left out, as at a release of a block of over
+# 10,000 cells; they ran with no marker on run r07.
+[decks]
+extra_rules = false

@@ -75,35 +75,3 @@ foreach master $macro_masters {
   }
 }
 puts "CAPTURE: $moved SRAM capture flops moved to their pins"
-
-# R2P EC registers beside their correction logic
-# Every R2P macro faces channel A, and the only way from channel A to the
-# control band is the corridor between the macro rows. With the EC registers
-# in the control band, the syndrome and correction path from the capture
-# flops also carried that detour, which the ECO rounds time on straight
-# trees and kept missing at sign-off (run r08). Each EC register is moved
-# onto the gate that drives its D, so the crossing falls on the EC to MT
-# path, which had 3.5 ns to spare in r08.
-set moved 0
-foreach inst [$block getInsts] {
-  if {![string match u_lookup.ec_r2p*_reg [$inst getName]]} {
-    continue
-  }
-  set driver NULL
-  foreach iterm [[[$inst findITerm D] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "NULL"} {
-    puts "CAPTURE: no driver on [$inst getName]/D"
-    continue
-  }
-  lassign [$driver getLocation] x y
-  set x [expr {[$core xMin] + (($x - [$core xMin]) / $site) * $site}]
-  set y [expr {[$core yMin] + (($y - [$core yMin]) / $row) * $row}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr moved
-}
-puts "CAPTURE: $moved R2P EC registers moved onto their D drivers"

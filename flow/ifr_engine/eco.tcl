@@ -152,6 +152,42 @@ if {[dict get $round dont_use] ne ""} {
   set_dont_use [get_lib_cells [dict get $round dont_use]]
 }
 
+# Slow stages on failing paths
+# A net that detours round the macro rows looks short on a Steiner tree, so
+# the timing repair leaves a weak driver on it (r08: an XNOR2 at 1.84 ns
+# into 184 fF). Every cell on a path within the setup margin whose own delay
+# at the slow corner is over the stage limit gets a buffer beside it for all
+# its loads, judged on the extracted wires before anything is changed.
+set buffered 0
+set seen {}
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+  -slack_max [dict get $round setup_margin]] {
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [$pin is_driver] && ![$pin is_top_level_port]
+        && [$pin instance] eq [[lindex $previous 0] instance]
+        && $arrival - [lindex $previous 1] > $eco_stage_limit} {
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $seen [$net getName]]} {
+        dict set seen [$net getName] 1
+        set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+        lassign [$iterm getAvgXY] found x y
+        incr buffered
+        set name ${output}_stage_$buffered
+        puts [format "ECO: %s %.3f ns into %d loads" [get_full_name $pin] [expr {$arrival - [lindex $previous 1]}] \
+          [llength $loads]]
+        insert_buffer -buffer_cell $eco_driver_buffer -load_pins $loads -location [list [microns $x] [microns $y]] \
+          -buffer_name $name -net_name $name
+      }
+    }
+    set previous [list $pin $arrival]
+  }
+}
+puts "ECO: $buffered slow stages buffered"
+
 # Nets that detailed routing made longer than global routing had them
 # break the slew limit first, so electrical repair comes ahead of timing.
 repair_design -slew_margin [dict get $round slew_margin] -cap_margin [dict get $round cap_margin]

@@ -4,6 +4,7 @@
 set eco_hold_margin 0.03
 set eco_driver_buffer sg13g2_buf_8
 set eco_load_buffer sg13g2_buf_4
+set eco_stage_limit 0.5
 set scan_out_delay_cell sg13g2_dlygate4sd3_1
 # Rounds in order, each on its own line with its options. A round reads the
 # database of the one before (routed for the first) with the wires extracted

@@ -103,6 +103,17 @@ beside this file.
      - 0 (the router's check; DRC not run)
      - 915,811 (51,285 cells without fill)
      - ``r08_closure_rtl_and_eco_flow.rst``
+   * - r09
+     - 96eed40, c9f2a7b (trials)
+     - EC registers in channel A to global route; one ECO round with the
+       slow-stage step on a copy of r08's ``eco2``
+     - +0.093 (sign-off on the trial round)
+     - 0
+     - met (sign-off)
+     - 5 gcells (EC registers in channel A, reverted)
+     - 0 (the router's check)
+     -
+     - ``r09_ec_placement_and_slow_stages.rst``
 
 The pictures in ``images/`` are written by ``flow/lib/image.tcl``
 (``make place`` for ``placed.png``, ``make image`` for ``final.png``).

@@ -4,8 +4,8 @@ Runs
 
 Each row is one run of the flow on the full design, with the figures of
 its last stage. The RTL was frozen at commit 9627f63, with a die of
-1,924.32 by 1,285.20 um (2,473,136 um2) at 52% utilization, and r08 runs
-the closure change set of commit 9237142 on the same die. Slack is at the slow corner in the high mode unless the
+1,924.32 by 1,285.20 um (2,473,136 um2) at 52% utilization, and r08 to
+r10 run the closure change set of commit 9237142 on the same die. Slack is at the slow corner in the high mode unless the
 record says otherwise. Cell area is of the standard cells, placed (r03,
 r04) or synthesized (r01, r02). A record of each run that decided something is
 beside this file.
@@ -114,6 +114,17 @@ beside this file.
      - 0 (the router's check)
      -
      - ``r09_ec_placement_and_slow_stages.rst``
+   * - r10
+     - 121d783
+     - ``make signoff`` from a clean checkout: GDS, views, full sign-off,
+       every own check (SIGNOFF PASS)
+     - +0.112 (sign-off, maximum RC)
+     - 0
+     - +0.049 (sign-off, every mode and corner)
+     - 0
+     - 0 (DRC, the kit's main rules)
+     - 918,099
+     - ``r10_release_signoff.rst``
 
 The pictures in ``images/`` are written by ``flow/lib/image.tcl``
 (``make place`` for ``placed.png``, ``make image`` for ``final.png``).

@@ -9,7 +9,8 @@ select and scan pins enter at the middle of its south edge. Each instance
 has a separate ``rate_sel``, which it shares with its group's buffer
 manager, and separate reset and scan connections. What the ports carry is
 in the interface description. This note gives what the top needs to place,
-feed, clock and time the block, with the figures of the r07 database.
+feed, clock and time the block, with the figures of the r10 release
+database.
 
 Pins
 ====
@@ -57,7 +58,7 @@ into the block from the die edge. The pins sit on the 0.48 um Metal2 track
 grid, so their spacing on the north edge alternates between 6.24 and
 6.72 um.
 
-.. list-table:: Pin positions on the r07 database (centres, die origin at the south-west corner)
+.. list-table:: Pin positions on the r10 database (centres, die origin at the south-west corner)
    :header-rows: 1
 
    * - edge
@@ -112,15 +113,18 @@ as the engine.
 
 The neighbouring block's budget takes the engine's insertion delay, from
 its clock pins to every flip-flop and SRAM, as at most 2.7 ns in HIGH and
-LOW. On the routed r07 database the clock check measured 1.962 to 2.315 ns
-in HIGH and 1.984 to 2.337 ns in LOW at the slow corner, with 0.353 ns of
-skew. The figure that matters for the buffer manager is the arrival at the
-436 registers behind the stream ports, which the table gives with the mean
-over all 6,120 engine registers. Each register counts midway between its
-early and late arrival, with the 5% derates, from a ``pll_clk`` or
-``pll_div2_clk`` edge at the block's pin.
+LOW. On the routed r10 database the clock check (``make check-clock``, on
+the slow-corner SPEF with 12% more capacitance) measured 1.999 to 2.521 ns
+in HIGH and 1.995 to 2.517 ns in LOW, with 0.522 ns of skew. Sign-off's
+clock check on the same database reported a mean arrival of 2.255 ns and
+0.273 ns of skew at the registers in HIGH at the slow corner. The figure
+that matters for the buffer manager is the arrival at the 436 registers
+behind the stream ports, which the table gives with the mean over all 6,804
+engine registers. Each register counts midway between its early and late
+arrival, with the 5% derates, from a ``pll_clk`` or ``pll_div2_clk`` edge
+at the block's pin.
 
-.. list-table:: Arrival of the clock at the engine registers (r07, ``make views``, extracted SPEF)
+.. list-table:: Arrival of the clock at the engine registers (r10, ``make views``, extracted SPEF)
    :header-rows: 1
 
    * - mode
@@ -130,34 +134,34 @@ early and late arrival, with the 5% derates, from a ``pll_clk`` or
      - stream port registers, earliest early and latest late (ns)
    * - HIGH
      - slow
-     - 2.043
-     - 2.024 to 2.105
-     - 1.889 and 2.244
+     - 2.254
+     - 2.230 to 2.290
+     - 2.086 and 2.438
    * - HIGH
      - fast
-     - 0.921
-     - 0.914 to 0.954
-     - 0.849 and 1.021
+     - 0.969
+     - 0.957 to 0.981
+     - 0.891 and 1.050
    * - LOW
      - slow
-     - 2.064
-     - 2.045 to 2.127
-     - 1.911 and 2.266
+     - 2.251
+     - 2.227 to 2.287
+     - 2.084 and 2.434
    * - LOW
      - fast
-     - 0.930
-     - 0.922 to 0.962
-     - 0.858 and 1.029
+     - 0.969
+     - 0.957 to 0.981
+     - 0.891 and 1.050
    * - SHIFT
      - slow
-     - 1.894
-     - 1.875 to 1.956
-     - 1.758 and 2.078
+     - 2.091
+     - 2.067 to 2.127
+     - 1.942 and 2.257
    * - SHIFT
      - fast
-     - 0.854
-     - 0.846 to 0.887
-     - 0.790 and 0.946
+     - 0.898
+     - 0.886 to 0.910
+     - 0.828 and 0.971
 
 Port budgets
 ============
@@ -194,30 +198,30 @@ arrival lies nearest the mean of all registers at both corners.
      - 16.0, 0.3
      - 16.0, -0.3
 
-On r07 the reference register is ``u_crc_check.state[24]_reg`` in all three
-modes. OpenSTA takes its late arrival for the maximum delays and its early
-arrival for the minimum ones.
+On r10 the reference register is ``u_ingress.skid_tail[10]_reg`` in all
+three modes. OpenSTA takes its late arrival for the maximum delays and its
+early arrival for the minimum ones.
 
-.. list-table:: Arrival at the reference register (r07)
+.. list-table:: Arrival at the reference register (r10)
    :header-rows: 1
 
    * - mode
      - slow corner, early and late (ns)
      - fast corner, early and late (ns)
    * - HIGH
-     - 1.907 and 2.178
-     - 0.856 and 0.986
+     - 2.109 and 2.401
+     - 0.901 and 1.037
    * - LOW
-     - 1.928 and 2.201
-     - 0.865 and 0.994
+     - 2.107 and 2.397
+     - 0.902 and 1.037
    * - SHIFT
-     - 1.776 and 2.012
-     - 0.797 and 0.911
+     - 1.964 and 2.220
+     - 0.838 and 0.958
 
-For example, in HIGH at the slow corner an input launched by the buffer
-manager must reach the engine's pin no later than 2.178 + 2.909 = 5.087 ns
-after the ``pll_clk`` edge at the block's pin, and no earlier than
-1.907 + 0.3 = 2.207 ns after it.
+For example, on r10 in HIGH at the slow corner an input launched by the
+buffer manager must reach the engine's pin no later than
+2.401 + 2.909 = 5.310 ns after the ``pll_clk`` edge at the block's pin, and
+no earlier than 2.109 + 0.3 = 2.409 ns after it.
 
 Inputs are driven by an ``sg13g2_buf_4`` and outputs drive 10 fF.
 ``rate_sel`` and ``rst_n`` have no port budget. They are asynchronous and
@@ -236,9 +240,11 @@ initialization has written all 256 addresses of each table macro,
 ``in_ready`` and ``out_valid`` are low. ``in_ready`` is first seen high after
 the 260th rising edge of ``eng_clk`` that follows the rise of ``rst_n``
 (interface description, section Reset, initialization and test mode). On
-the r07 final netlist the scan check counted 260 ``pll_clk`` cycles from
-leaving SHIFT, which passes through the same reset. Beats offered before
-then do not move.
+the r10 final netlist the four-state check saw ``in_ready`` rise 260 cycles
+after the release of reset. The scan shift check counted 261 ``pll_clk``
+cycles on leaving SHIFT, which passes through the same reset. It counts
+from the fall of ``scan_mode``, one cycle before the rise of ``rst_n``, and
+so gives one cycle more. Beats offered before then do not move.
 
 Rate switch
 ===========
@@ -259,9 +265,9 @@ streams idle:
    bound for the switch, before it offers beats again.
 
 The rate mux stops the running clock, low, before it starts the other, so
-``eng_clk`` never has a phase under 3.6 ns. On the r07 final netlist with
-slow-corner SDF delays the switch took 2.48 slow cycles to LOW and 2.39
-back, and the shortest phase was 3.618 ns (``make
+``eng_clk`` never has a phase under 3.6 ns. On the r10 final netlist with
+slow-corner SDF delays the switch took 2.48 slow cycles to LOW and 2.40
+back, and the shortest phase was 3.617 ns (``make
 check-rate-switch-netlist``).
 
 Buffer manager
@@ -290,15 +296,13 @@ limits of the specification, section Latency and throughput.
 A link-service or name-server request whose command code does not lie
 wholly before its CRC word needs no care from the buffer manager. The
 engine sends it to the control processor unchanged, as an exception, like
-a reply (specification, section Payload rewrite). The r07 database
-predates that rule, and its netlist still takes the template that the
-bytes in the code's place select.
+a reply (specification, section Payload rewrite).
 
 Scan
 ====
 
-There are 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, each of 382
-or 383 flip-flops on r07 (6,118 in all). The rate mux and the reset
+There are 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, each of 425
+or 426 flip-flops on r10 (6,802 in all). The rate mux and the reset
 synchronizers are not on the chains.
 
 .. list-table::
@@ -327,10 +331,8 @@ synchronizers are not on the chains.
 
 The chain stitching gates each ``scan_out`` bit with ``scan_mode``, so
 with ``scan_mode`` low all 16 bits are 0, from reset on and whatever the
-chains hold. The r07 database predates the gates, and there each bit
-follows the last flip-flop of its chain. Leaving test mode always passes
-through reset and reruns the initialization, so ``in_ready`` rises again
-260 cycles later.
+chains hold. Leaving test mode always passes through reset and reruns the
+initialization, so ``in_ready`` rises again 260 cycles later.
 
 Power
 =====
@@ -340,7 +342,7 @@ north to south over the core. Each supply has a strap every 75.6 um, and
 the two supplies alternate 37.8 um apart. The block uses no TopMetal2, and
 its LEF leaves TopMetal1 free between the straps.
 
-.. list-table:: Supply straps (r07)
+.. list-table:: Supply straps (r10)
    :header-rows: 1
 
    * - supply
@@ -359,8 +361,8 @@ its LEF leaves TopMetal1 free between the straps.
 The specification allows a static IR drop of 3% per rail, and the block
 takes all of it for its grid, from its TopMetal1 pins to the cells and
 macros. In a hierarchy the drops of the levels add, so the drop from the
-chip's supply to the block's pins is the top's share. The r07 sign-off run
-measured 0.11% on ``VDD`` and 0.13% on ``VSS`` with every strap held at its
+chip's supply to the block's pins is the top's share. The r10 sign-off run
+measured 0.114% on ``VDD`` and 0.116% on ``VSS`` with every strap held at its
 supply over its whole length. That figure holds only if the chip's
 TopMetal2 crosses every ``VDD`` and every ``VSS`` strap and connects to it
 at each crossing, closely enough that the drop along a strap between two
@@ -424,9 +426,12 @@ are propagated at the end of the file.
 The models give the block's delay arcs without derates, so the top times
 them with the chip's 5% cell derates like any other cell. A cell derate
 does not scale a setup or hold value, so the values at the inputs are
-timed again with the block's derates and the budget's driver, and replace
-those of the model writer. The clock ports are characterized with the
-transition that the budget's driver gives them. ``scan_clk`` has no arcs in
+timed again with the block's derates and replace those of the model
+writer. Each input is timed with the transition that the budget's driver
+gives it on the routed block, but without the driver's delay, because the
+top adds the delay of its own driver at the model's pin capacitance. The
+clock ports are characterized with the driver's transition in the same
+way. ``scan_clk`` has no arcs in
 HIGH and LOW, nor has any port that the mode's case analysis holds
 constant.
 
@@ -455,9 +460,9 @@ error or miss fails it:
   hold paths as on the netlist, and its slack must agree.
 
 On the netlist, OpenSTA credits an input path with the rate mux path that
-the reference register shares with the capture register, 45 ps at the
-slow corner. The buffer manager's clock shares none of it, and the model
-cannot credit it, so the inputs are compared with that credit off. The
+the reference register shares with the capture register, 47 ps at the
+slow corner on r10. The buffer manager's clock shares none of it, and the
+model cannot credit it, so the inputs are compared with that credit off. The
 model's setup and its hold at the inputs must lie within 50 ps of the
 netlist's. That leaves room for the one input transition at which each
 setup and hold value is characterized and for the interpolation in the
@@ -472,7 +477,7 @@ or time their hold with the netlist and the SPEF.
 Each entry below gives the netlist's slack, the model's, and in brackets
 the model's less the netlist's.
 
-.. list-table:: Worst port slack in ns (r07, ``make check-views``)
+.. list-table:: Worst port slack in ns (r10, ``make check-views``)
    :header-rows: 1
 
    * - mode
@@ -483,37 +488,48 @@ the model's less the netlist's.
      - register to port, hold
    * - HIGH
      - slow
-     - 0.343 and 0.342 (-0.002)
-     - 1.961 and 1.960 (0.000)
-     - 0.221 and 0.224 (+0.003)
-     - 0.542 and 0.625 (+0.083)
+     - -0.012 and -0.046 (-0.034)
+     - 2.532 and 2.532 (0.000)
+     - 0.239 and 0.239 (0.000)
+     - 0.651 and 0.723 (+0.073)
    * - HIGH
      - fast
-     - 2.424 and 2.424 (0.000)
-     - 3.250 and 3.249 (0.000)
-     - 0.213 and 0.215 (+0.001)
-     - 0.065 and 0.109 (+0.044)
+     - 2.512 and 2.486 (-0.026)
+     - 3.522 and 3.522 (0.000)
+     - 0.237 and 0.237 (0.000)
+     - 0.064 and 0.106 (+0.041)
    * - LOW
      - slow
-     - 4.486 and 4.485 (-0.002)
-     - 6.104 and 6.104 (0.000)
-     - 0.220 and 0.223 (+0.003)
-     - 0.542 and 0.623 (+0.082)
+     - 4.134 and 4.100 (-0.034)
+     - 6.675 and 6.675 (0.000)
+     - 0.241 and 0.241 (0.000)
+     - 0.651 and 0.721 (+0.071)
    * - LOW
      - fast
-     - 6.568 and 6.567 (0.000)
-     - 7.393 and 7.393 (0.000)
-     - 0.213 and 0.214 (+0.001)
-     - 0.065 and 0.109 (+0.043)
+     - 6.657 and 6.631 (-0.026)
+     - 7.666 and 7.665 (0.000)
+     - 0.238 and 0.238 (0.000)
+     - 0.064 and 0.105 (+0.041)
 
-The worst ports are ``scan_en`` and ``in_data[103]`` on the input side and
-``scan_out[9]`` and ``scan_out[13]`` on the output side, in every mode and
-at both corners. Over all 642 port checks of each model, setup and the
-hold at the inputs agree within 7 ps. The hold at the outputs is 67 to
-104 ps larger on the model at the slow corner and 38 to 54 ps at the fast
-corner. The input figures of the netlist are without the rate mux credit.
-With it, as OpenSTA times the hand-off SDC, the worst setup at the inputs
-in HIGH at the slow corner is 0.388 ns.
+The worst ports on r10 are ``scan_en`` for setup and ``in_data[24]`` for
+hold on the input side, in every mode and at both corners. On the output
+side ``out_data[3]`` is the worst for setup and ``out_sof[0]`` for hold,
+at both corners. The ``scan_out`` bits are held at 0 in HIGH and LOW and
+have no paths, so each model has 610 port checks. Over all of them, setup and the hold at
+the inputs agree within 42 ps, and the largest differences are at
+``scan_en``. The hold at the outputs is 70 to 75 ps larger on the model at
+the slow corner and 40 to 43 ps at the fast corner. The input figures of
+the netlist are without the rate mux credit. With it, as OpenSTA times the
+hand-off SDC, the worst setup at the inputs in HIGH at the slow corner is
+0.035 ns, again at ``scan_en``.
+
+Note that ``scan_en`` reaches all 6,802 scan flip-flops through a deep
+buffer tree, so it has the least setup slack of any input. Against its
+stream budget in HIGH at the slow corner, and without the rate mux credit,
+its setup slack is negative on both sides, -12 ps on the netlist and -46 ps
+on the model. With the credit the netlist gives it +35 ps. ``scan_en`` is
+held low in HIGH and LOW, so the top can time it as a constant there, or
+time it with the netlist and the SPEF.
 
 ``make check-views-negative`` must fail twice, on a copy of the views in
 which the ``out_valid`` delay arc of the HIGH, slow model is 10% longer,
@@ -523,13 +539,13 @@ What was not checked
 ====================
 
 - Both SPEF views, and the models and SDF taken from them, come from the
-  kit's one set of extraction rules, which are nominal. Sign-off times the
-  slow corner with 12% more capacitance and the fast corner with 12% less,
-  so the views are slightly optimistic for setup at the slow corner and
-  for hold at the fast corner. For the same reason the reference register
-  of the hand-off SDC is chosen on nominal wires. Sign-off picks its own at
-  each corner on its scaled wires, and on r07 it put the slow-corner mean
-  in HIGH at 2.094 ns against 2.043 ns here.
+  kit's one set of extraction rules, which are nominal. The kit has no
+  rules for the corners themselves, so each view is the nominal extraction
+  with the capacitance scale that sign-off uses for its corner, 12% more at
+  the slow corner and 12% less at the fast corner. The hand-off SDC has one
+  reference register for both corners, while sign-off picks its own at each
+  corner on its scaled wires. On r10 sign-off put the slow-corner mean in
+  HIGH at 2.255 ns against 2.254 ns here.
 - DRC and LVS treat the SRAMs as black boxes.
 - Metal density was not checked. The block has filler cells in its rows
   but no metal fill, so density fill is left to the chip.
@@ -550,31 +566,34 @@ Figures for the top's budgets
      - measured
    * - core outline
      - 1,848 by 1,232 um (estimate)
-     - 1,905.12 by 1,270.08 um, die 1,924.32 by 1,285.20 um (r06)
+     - 1,905.12 by 1,270.08 um, die 1,924.32 by 1,285.20 um (r10)
    * - pin pitch on the north edge
      - about 6.4 um
-     - 6.24 or 6.72 um, 6.61 um on average (r07)
+     - 6.24 or 6.72 um, 6.61 um on average (r10)
    * - clock insertion delay, HIGH and LOW
      - at most 2.7 ns (estimate 2.4 to 2.5 ns)
-     - 1.962 to 2.315 ns in HIGH, 1.984 to 2.337 ns in LOW, slow corner,
-       extracted wires (r07)
+     - 1.999 to 2.521 ns in HIGH, 1.995 to 2.517 ns in LOW, slow corner,
+       extracted wires with 12% more capacitance (r10)
    * - clock arrival at the stream port registers, midway
      - matched by the buffer manager's clock
-     - 2.024 to 2.105 ns in HIGH, 2.045 to 2.127 ns in LOW, slow corner
-       (r07)
+     - 2.230 to 2.290 ns in HIGH, 2.227 to 2.287 ns in LOW, slow corner
+       (r10)
    * - clock skew
      - at most 0.6 ns
-     - 0.353 ns (r07)
+     - 0.522 ns in the clock check and 0.273 ns in sign-off's clock check
+       in HIGH, both at the slow corner (r10)
    * - static IR drop
      - at most 3% per rail, from the TopMetal1 pins
-     - 0.11% on VDD and 0.13% on VSS, fed over every TopMetal1 pin shape
-       (r07)
+     - 0.114% on VDD and 0.116% on VSS, fed over every TopMetal1 pin shape
+       (r10)
    * - TopMetal2 feed pitch
      - to be agreed with the top
      - not measured
    * - time from reset release to ``in_ready``
      - 260 ``eng_clk`` cycles
-     - 260 ``pll_clk`` cycles on leaving SHIFT in the final netlist (r07)
+     - 260 cycles after reset release in the four-state check, and 261
+       ``pll_clk`` cycles from the fall of ``scan_mode`` on leaving SHIFT,
+       in the final netlist (r10)
    * - scan chain lengths
      - 16 chains within 10%
-     - 16 chains of 382 or 383 flip-flops (r07)
+     - 16 chains of 425 or 426 flip-flops (r10)

@@ -130,7 +130,7 @@ Notes
 =====
 
 The worst setup path at sign-off is now ``scan_en``, the input that reaches
-all 6,802 scan flops through eight buffer levels: +0.112 ns against the
+all 6,802 scan flops through a buffer tree: +0.112 ns against the
 stream budget. With the hand-off SDC and the views' SPEF, OpenSTA gives it
 -0.012 ns without the rate mux credit and the HIGH slow model -0.046 ns
 (``make check-views``, which compares the two and passes). In HIGH and LOW

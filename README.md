@@ -13,98 +13,99 @@ scan, all on one layout.
 
 ![routed layout](runs/images/final.png)
 
-The design is **not signed off**. Run r08 rebuilt it from the closure RTL
-(commit 9237142) with the flow of commit d8b82ce, whose ECO rounds time the
-wires as sign-off extracts them. On its final database sign-off's setup,
-electrical and clock checks leave one miss: setup in the high mode at the
-slow corner, -0.236 ns on 5 endpoints, all on R2P correction paths whose
-wires detour round the macro rows. The full sign-off run, GDS, DRC and LVS
-were last made on r07. Open items stand in `signoff/pending`, and each
-figure below names its run.
+The design is **signed off**. Run r10, one `make signoff` from a clean
+checkout of commit 121d783, rebuilt it from the RTL to GDS and the hand-off
+views, and gave SIGNOFF PASS with every one of the project's own checks
+passing. Release 1.0 is that database (see Release 1.0 below). Each figure
+below names its run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup slack, high mode, slow corner, 5% OCV, extracted | 0 | -0.236 ns, 5 of 20,931 endpoints, TNS -0.585 ns (-0.316 ns on 14 endpoints in r07) | r08, sign-off `--only slack,electrical,clocks` |
-| setup slack, low and shift modes; hold in all modes, slow and fast | 0 | met; hold +0.050 ns | r08, sign-off `--only slack` |
-| slew, capacitance and fanout limits | none over | none over at any corner (39 slew and 23 capacitance pins over in r07) | r08, sign-off `--only electrical` |
-| first-beat latency, IN to OUT register | at most 9 cycles | 8 cycles | bench run workload, CI |
-| last-beat latency, with the new CRC | at most 11 cycles | 9 cycles | bench run workload, CI |
-| sustained throughput, line bytes | at least 1,700 MB/s | 2,241 MB/s | bench run workload, CI |
-| outline | 1.5:1 rectangle | core 1,905.12 by 1,270.08 um (1.500), die 1,924.32 by 1,285.20 um, fixed at RTL freeze | r06 to r08 |
-| starting utilization | 52% | 52.08% at RTL freeze, which sized the outline (r06); 54.11% at the floorplan and 58.52% placed with the closure RTL on that outline | r06, r08 |
-| size | about 31,000 cells planned (62,000 ceiling) | 35,515 cells synthesized at `VF_CONTEXTS` = 16, by sign-off's count | r08 |
-| coverage of the RTL | 90% of lines and branches | 100% of lines and branches | sign-off coverage, CI |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | sign-off mutants, CI |
-| clock insertion delay and skew, high and low | at most 2.7 ns and 0.6 ns | 2.032 to 2.532 ns (high), 2.026 to 2.527 ns (low), skew 0.500 ns, on the slow-corner SPEF with 12% more capacitance | r08, `make check-clock` |
-| static IR drop | at most 3% per rail | 0.11% (VDD), 0.13% (VSS), fed over every TopMetal1 pin | r07, sign-off |
-| rate switch, RTL and netlist | within 8 slow cycles, no phase under 3.6 ns, frames match the model | RTL: 2.46 and 2.38 cycles, 3.636 ns; r07 netlist with slow-corner SDF: 2.48 and 2.39 cycles, 3.618 ns; 33 frames match the model in both | CI (RTL), r07 (netlist) |
-| no unknown control output after reset | none | none on the RTL, and none on the r08 netlist with slow-corner SDF (339 samples, `scan_out` at 0 with `scan_mode` low; 11 of 16 `scan_out` bits were unknown on r07) | CI (RTL), r08 `make check-four-state-netlist` |
-| scan | 16 chains within 10% | 16 chains of 425 or 426 flops (6,802), every chain shifts on the r08 netlist, `scan_out` gated by `scan_mode` | r08, `make check-scan check-floorplan` |
-| DRC and LVS | clean | clean on r07 (the SRAMs are black boxes, and density was not checked); not run on r08 | r07, sign-off |
-| power | no target | 74.0 mW from the workload | r07, sign-off |
+| setup slack, high mode, slow corner, 5% OCV, extracted | 0 | +0.112 ns (`scan_en` to a scan enable pin); -0.316 ns in r07 and -0.236 ns in r08 | r10, sign-off |
+| setup slack, low and shift modes, slow corner | 0 | +2.836 ns | r10, sign-off |
+| hold slack, every mode, slow and fast | 0 | +0.049 ns (fast corner) | r10, sign-off |
+| slew, capacitance and fanout limits | none over | none over at any corner; worst slew 0.545 ns of 0.595, worst load 294 fF of 300 | r10, sign-off |
+| first-beat latency, IN to OUT register | at most 9 cycles | 8 cycles | r10, bench run workload |
+| last-beat latency, with the new CRC | at most 11 cycles | 9 cycles | r10, bench run workload |
+| sustained throughput, line bytes | at least 1,700 MB/s | 2,241 MB/s | r10, bench run workload |
+| outline | 1.5:1 rectangle | core 1,905.12 by 1,270.08 um (1.500), die 1,924.32 by 1,285.20 um, fixed at RTL freeze | r06 to r10 |
+| starting utilization | 52% | 52.08% at RTL freeze, which sized the outline (r06); 54.11% at the floorplan and 58.52% placed with the closure RTL on that outline | r06, r10 |
+| size | about 31,000 cells planned (62,000 ceiling) | 35,515 cells synthesized at `VF_CONTEXTS` = 16, by sign-off's count; 918,099 um2 of cells placed | r10 |
+| coverage of the RTL | 90% of lines and branches | 100% of lines and branches | r10, sign-off |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | r10, sign-off |
+| clock insertion delay and skew, high and low | at most 2.7 ns and 0.6 ns | 1.999 to 2.521 ns (high), 1.995 to 2.517 ns (low), skew 0.522 ns, on the slow-corner SPEF with 12% more capacitance | r10, `make check-clock` |
+| static IR drop | at most 3% per rail | 0.114% (VDD), 0.116% (VSS), fed over every TopMetal1 pin | r10, sign-off |
+| rate switch, RTL and netlist | within 8 slow cycles, no phase under 3.6 ns, frames match the model | RTL: 2.46 and 2.38 cycles, 3.636 ns; final netlist with slow-corner SDF: 2.48 and 2.40 cycles, 3.617 ns; 33 frames match the model in both | r10, `make check-rate-switch check-rate-switch-netlist` |
+| no unknown control output after reset | none | none on the RTL and none on the final netlist with slow-corner SDF (`in_ready` after 260 cycles, `scan_out` at 0 with `scan_mode` low) | r10, `make check-four-state check-four-state-netlist` |
+| scan | 16 chains within 10% | 16 chains of 425 or 426 flops (6,802), every chain shifts on the final netlist, `scan_out` gated by `scan_mode` | r10, `make check-scan check-floorplan` |
+| DRC and LVS | clean | clean: the kit's main DRC rules and LVS (the SRAMs are black boxes, density was not checked) | r10, sign-off |
+| power | no target | 82.8 mW from the workload, typical corner | r10, sign-off |
 
 ## Status
 
-The whole design is built at full size, with all seven SRAMs, from RTL to a
-routed database: synthesis with scan flops, the floorplan and power grid,
-placement with the SRAM capture flops in front of their pins, 16 scan
-chains stitched in placement order with `scan_out` gated by `scan_mode`,
-one clock tree behind the rate mux and the test mux for all three modes,
-global and detailed routing on Metal2 to Metal5, antenna repair, fill
-without decap, and three ECO rounds on wires extracted as sign-off extracts
-them (run r08). What is open stands in `signoff/pending`:
+The whole design is built at full size, with all seven SRAMs, from RTL to
+GDS: synthesis with scan flops, the floorplan and power grid, placement
+with the SRAM capture flops in front of their pins, 16 scan chains stitched
+in placement order with `scan_out` gated by `scan_mode`, one clock tree
+behind the rate mux and the test mux for all three modes, global and
+detailed routing on Metal2 to Metal5, antenna repair, fill without decap,
+and ECO rounds on wires extracted as sign-off extracts them (run r10).
+`signoff/pending` is empty.
 
-- setup at the slow corner in the high mode, -0.236 ns on 5 endpoints, on
-  the R2P correction paths from the capture registers in channel A to EC
-  registers that the placer put above the macro rows; the ECO rounds time
-  those detoured nets on straight trees and cannot see the miss (run
-  record r08);
-- the project's view check (`make check-views`) on r08: the Liberty models
-  give `scan_en`, which fans out to all 6,802 scan flops, 0.235 ns less
-  setup slack than the routed netlist (0.029 ns) at the slow corner, beyond
-  the 50 ps tolerance; every other port agrees within 4 ps;
-- the full sign-off run, GDS, DRC and LVS on the r08 database, and the
-  one `make signoff` from a clean checkout.
+The setup miss of r07 and r08 sat on the R2P correction paths, whose wires
+detour round the macro rows. The ECO rounds time the nets they change on
+Steiner trees, which do not follow the detour, so they left weak cells on
+those nets. Each round now buffers every cell on a failing path whose own
+delay on the extracted wires is over 0.5 ns before it repairs (run record
+r09, which also records two attempts that did not work).
 
-Low and shift modes meet setup, hold is met in every mode at both corners,
-and no pin is over its slew, capacitance or fanout limit. The clock tree
-meets its insertion and skew targets on the routed database, and the scan
-chains shift on the r08 netlist. On r07's database the ECO rounds of this
-flow closed to +0.225 ns with sign-off's electrical and clock checks
-passing, and the flow's own figures equal sign-off's when both read the
-same cell library (run record r08).
+Points for the user of the block:
 
-The bench's twelve runs pass on the RTL, coverage is 100% of lines and
-branches, and 29 of 30 and 20 of 20 mutants are caught. The one survivor
-that is not proved equivalent by the sign-off tool (`u_decide.parse_empty`
-in `mt_release`) is, by reading, unreachable: a first beat at MT always
-has its parse record queued. It is listed here rather than hidden. Gate-
-level simulation was last run by sign-off on r07's netlist.
+- `scan_en` now has the least setup slack of any path, +0.112 ns at
+  sign-off in the high mode. Timed with the hand-off SDC and the views'
+  SPEF it reads -0.012 ns on the netlist and -0.046 ns on the high, slow
+  model, both without the rate mux credit. In the functional modes
+  `scan_en` is held low. The integration notes say how the top can time it.
+- DRC ran the kit's main rules. The extra rules are left out, as sign-off
+  does at a release of more than 10,000 cells; they ran with no marker on
+  r07.
+- The bench's twelve runs pass on the RTL, coverage is 100% of lines and
+  branches, and 29 of 30 and 20 of 20 mutants are caught. The one survivor
+  that is not proved equivalent by the sign-off tool
+  (`u_decide.parse_empty` in `mt_release`) is, by reading, unreachable: a
+  first beat at MT always has its parse record queued. It is listed here
+  rather than hidden.
+- The flow reads revision 0.1.4 of the kit's cell library, and sign-off
+  reads revision 0.1.3 from the OpenROAD flow's platform folder. On the
+  same database the flow's worst setup slack is about 0.11 ns below
+  sign-off's, so the flow errs on the safe side.
+- The static IR drop was judged with both supplies fed over all of their
+  TopMetal1 pin shapes, since the pitch of the chip's TopMetal2 feed
+  points is not yet agreed. The SPEF views carry the corner's capacitance
+  scale on the kit's one, nominal, set of extraction rules.
+- `VF_CONTEXTS` is 16, the accepted value nearest the planned size, since
+  32 gave 38,525 cells (run r01). At 16 the design is 15% above the planned
+  31,000 cells, and the documents give the corrected size.
+- A link-service or name-server request whose command code is not before
+  its CRC word goes to the control processor unchanged, and a counter read
+  returns the counts of every frame ahead of its configuration frame. The
+  interface description gives both, and the bench checks them exactly.
 
-The flow reads revision 0.1.4 of the kit's cell library, and sign-off reads
-revision 0.1.3 from the OpenROAD flow's platform folder. On the same
-database the flow's worst setup slack is about 0.11 ns below sign-off's,
-so the flow errs on the safe side.
+## Release 1.0
 
-`make signoff` rebuilds every result from a clean checkout, runs the
-sign-off command and the project's own checks, and lists what failed. It
-has not yet been run from a clean checkout in one go. The r08 database was
-made by `make grt route eco` in a build folder of its own from the committed
-scripts.
-
-The static IR drop was judged with both supplies fed over all of their
-TopMetal1 pin shapes, since the pitch of the chip's TopMetal2 feed points
-is not yet agreed. The SPEF views use the kit's one, nominal, set of
-extraction rules.
-
-`VF_CONTEXTS` is 16, the accepted value nearest the planned size, since 32
-gave 38,525 cells (run r01). At 16 the design is 15% above the planned
-31,000 cells, and the documents give the corrected size.
-
-A link-service or name-server request whose command code is not before its
-CRC word goes to the control processor unchanged, and a counter read returns
-the counts of every frame ahead of its configuration frame. The interface
-description gives both, and the bench checks them exactly.
+Release 1.0 is the database of run r10: `make signoff` on commit 121d783
+from a clean checkout, SIGNOFF PASS with all 16 own checks and their
+negative runs, and `runs/signoff.csv` from its `--record`. The hand-off is
+what `make gds views` builds from that database: GDS, the abstract LEF,
+the netlist with and without supplies, Liberty for HIGH and LOW at the slow
+and fast corners, SPEF and SDF per corner, the three stand-alone mode SDC
+files and the pin order. `make check-views` read them back and passed
+(the integration notes give the figures the top needs). On commit e343c5a,
+which records r10, `make views` rebuilt nothing, since the database and
+every script that writes the views are unchanged since r10, and `signoff
+run signoff/ifr_engine.toml --release` on that commit and r10's build gave
+SIGNOFF PASS (30 checks passed, every recorded figure within 2% of
+`runs/signoff.csv`). Later commits change only documents. Nothing is open.
 
 ## RTL freeze
 
@@ -130,7 +131,7 @@ Verilator 5, Icarus Verilog, KLayout with its Python module (named by
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off of the design description, bench, coverage and mutants, the own rate-switch and four-state checks on the RTL, the flow through placement, the early sign-off on the placed database and the floorplan and scan check |
-| `make signoff` | everything below from a clean checkout, the full sign-off run and every own check (hours) |
+| `make signoff` | everything below from a clean checkout, the full sign-off run with `--record` and every own check (2 h 48 min for r10) |
 | `make synth floorplan place` | synthesis with scan flops, outline, macros, pins and power grid, placement with timing in all three modes |
 | `make scan cts grt` | chain stitching, clock tree with repair at both corners, global route with repair |
 | `make route eco gds` | detailed route with antenna repair and fill, the ECO rounds of `flow/ifr_engine/eco_settings.tcl` on wires extracted as sign-off extracts them, GDS |

@@ -51,7 +51,7 @@ um), where the EC registers, their clock leaves, their scan links and the
 hold buffers of the raw check bits (which now reach their EC register with
 no logic in between) joined the capture flops and the correction trees.
 100 and 200 congestion iterations left 6 overflowing gcells. The change was
-reverted (ed5bee1), since the die area is a locked goal and channel A
+reverted (d05439b), since the die area is a locked goal and channel A
 cannot grow.
 
 Changed nets on global routes

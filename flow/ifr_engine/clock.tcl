@@ -83,10 +83,10 @@ foreach iterm $channel_pins {
 puts "Channel A: [llength $channel_pins] flops between [microns $channel_bottom] and [microns $channel_top] um"
 
 # Tree
-# Clusters of 8 and buffers at most 200 um apart keep every driver within
-# the Liberty fanout limit of 8. The rate mux cells are fixed for the build,
-# since the builder otherwise drags the test mux to the middle of the die and
-# leaves the rate NAND to drive the whole way there.
+# Clusters of 8 keep every driver within the Liberty fanout limit of 8. The
+# rate mux cells are fixed for the build, since the builder otherwise drags
+# the test mux to the middle of the die and leaves the rate NAND to drive the
+# whole way there.
 set clocking {}
 foreach inst [$block getInsts] {
   if {[string match u_clocking.* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -94,9 +94,11 @@ foreach inst [$block getInsts] {
     lappend clocking $inst
   }
 }
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
-  -distance_between_buffers 200 -repair_clock_nets -dont_use_dummy_load
+clock_tree_synthesis -root_buf $cts_root_buffer -tree_buf $cts_tree_buffer \
+  -sink_clustering_buffer $cts_leaf_buffer -buf_list [list $cts_leaf_buffer $cts_tree_buffer] \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance -repair_clock_nets -dont_use_dummy_load
 foreach inst [concat $clocking [list $branch]] {
   $inst setPlacementStatus PLACED
 }

@@ -110,6 +110,19 @@ set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.
 set corner_cap_scale {slow 1.12 fast 0.88}
 set antenna_cell sg13g2_antennanp
 
+# Clock tree
+# Clusters of up to 8 sinks within 100 um, each behind a buf_4, fill the
+# fanout limit better than 50 um did (623 register clusters for 750). The
+# builder takes its root buffer for the buffers that balance the gated
+# branches too, so that is a buf_8, and the root drive comes from the buffer
+# put beside the test mux afterwards.
+set cts_root_buffer sg13g2_buf_8
+set cts_tree_buffer sg13g2_buf_8
+set cts_leaf_buffer sg13g2_buf_4
+set cts_cluster_size 8
+set cts_cluster_diameter 100
+set cts_buffer_distance 200
+
 # Finish
 set route_threads 8
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

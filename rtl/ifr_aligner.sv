@@ -8,6 +8,7 @@ module ifr_aligner
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          test_enable,
 
   input  logic          mt_valid,
   input  entry_t        mt,
@@ -295,8 +296,22 @@ module ifr_aligner
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (al_free) begin
+  // AL gate
+  // A beat can only be emitted with MT valid, so the register holds otherwise.
+  logic al_load;
+  logic al_clk;
+
+  assign al_load = al_free & mt_valid;
+
+  ifr_clock_gate u_al_gate (
+    .clk         (clk),
+    .enable      (al_load),
+    .test_enable (test_enable),
+    .gclk        (al_clk)
+  );
+
+  always_ff @(posedge al_clk) begin
+    if (al_load) begin
       out_beat <= built;
     end
   end
@@ -325,7 +340,18 @@ module ifr_aligner
   // Frame parameters
   // They load while a first beat waits at MT, so the last load is the one in the
   // cycle it is taken. The previous frame, slot included, has left by then.
-  always_ff @(posedge clk) begin
+  // mt_first stays the load condition behind its gate, because test_enable keeps
+  // the gate open in test mode.
+  logic frame_clk;
+
+  ifr_clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (mt_first),
+    .test_enable (test_enable),
+    .gclk        (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
     if (mt_first) begin
       frame_pass    <= params_pass;
       frame_config  <= params.config_frame;
@@ -341,7 +367,7 @@ module ifr_aligner
 
   // Listed IDs, by egress word
   for (genvar e = 0; e < MAX_LISTED; e++) begin : g_listed
-    always_ff @(posedge clk) begin
+    always_ff @(posedge frame_clk) begin
       if (mt_first) begin
         listed_valid[e] <= params.listed[e].valid;
         listed_word[e]  <= {1'b0, params.listed[e].body_word} + {3'd0, new_ext_now, 1'b0};
@@ -351,7 +377,18 @@ module ifr_aligner
   end
 
   // Residue of the last beat taken
-  always_ff @(posedge clk) begin
+  // The gate opens for a beat in MT, and mt_consume, which is late, stays the
+  // load condition.
+  logic residue_clk;
+
+  ifr_clock_gate u_residue_gate (
+    .clk         (clk),
+    .enable      (mt_beat),
+    .test_enable (test_enable),
+    .gclk        (residue_clk)
+  );
+
+  always_ff @(posedge residue_clk) begin
     if (mt_consume & mt_beat) begin
       residue_data  <= mt.beat.data;
       residue_empty <= mt.beat.empty;

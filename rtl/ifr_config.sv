@@ -13,6 +13,7 @@ module ifr_config
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_enable,
 
   input  logic                      next_take,
   input  logic                      pa_valid,
@@ -135,34 +136,49 @@ module ifr_config
   assign config_tag     = slot;
 
   // replies
-  logic [MAX_COMMANDS-1:0] ecc_checked;
+  logic   [MAX_COMMANDS-1:0] slot_command;
+  logic   [MAX_COMMANDS-1:0] ecc_checked;
   reply_t [MAX_COMMANDS-1:0] reply_held;
   logic   [MAX_COMMANDS-1:0] read_return;
 
   always_comb begin
     for (int k = 0; k < MAX_COMMANDS; k++) begin
-      read_return[k] = res_valid && res_kind == LK_CONFIG && res_tag == 3'(k);
+      slot_command[k] = command && slot == 2'(k);
+      read_return[k]  = res_valid && res_kind == LK_CONFIG && res_tag == 3'(k);
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reply_held  <= '0;
-      ecc_checked <= '0;
-    end else begin
-      for (int k = 0; k < MAX_COMMANDS; k++) begin
-        if (command && slot == 2'(k)) begin
-          reply_held[k].status   <= status;
-          reply_held[k].has_data <= is_read;
-          ecc_checked[k]         <= opcode == OP_READ && table_number <= TABLE_P2R1;
-        end else if (read_return[k]) begin
-          reply_held[k].data <= res_data;
-          if (ecc_checked[k] && res_uncorrectable) begin
-            reply_held[k].status <= STATUS_ECC_ERROR;
-          end
+  for (genvar k = 0; k < MAX_COMMANDS; k++) begin : g_reply
+    logic   gated_clk;
+    reply_t held;
+    logic   checked;
+
+    // reply gate
+    ifr_clock_gate u_reply_gate (
+      .clk         (clk),
+      .enable      (slot_command[k] || read_return[k]),
+      .test_enable (test_enable),
+      .gclk        (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held    <= '0;
+        checked <= 1'b0;
+      end else if (slot_command[k]) begin
+        held.status   <= status;
+        held.has_data <= is_read;
+        checked       <= opcode == OP_READ && table_number <= TABLE_P2R1;
+      end else if (read_return[k]) begin
+        held.data <= res_data;
+        if (checked && res_uncorrectable) begin
+          held.status <= STATUS_ECC_ERROR;
         end
       end
     end
+
+    assign reply_held[k]  = held;
+    assign ecc_checked[k] = checked;
   end
 
   // Read data returns in the cycle its command beat can first be at MT, where the
@@ -186,15 +202,36 @@ module ifr_config
   logic [MAX_COMMANDS-1:0]       write_raw;
   logic [MAX_COMMANDS-1:0][63:0] write_data;
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < MAX_COMMANDS; k++) begin
-      if (command && slot == 2'(k)) begin
-        write_table[k]   <= table_number;
-        write_address[k] <= address;
-        write_raw[k]     <= opcode == OP_RAW_WRITE;
-        write_data[k]    <= command_data;
+  for (genvar k = 0; k < MAX_COMMANDS; k++) begin : g_write
+    logic        gated_clk;
+    logic [3:0]  held_table;
+    logic [7:0]  held_address;
+    logic        held_raw;
+    logic [63:0] held_data;
+
+    // held write gate
+    // The gate is open throughout test mode, so the registers keep their
+    // load condition as well.
+    ifr_clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (slot_command[k]),
+      .test_enable (test_enable),
+      .gclk        (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (slot_command[k]) begin
+        held_table   <= table_number;
+        held_address <= address;
+        held_raw     <= opcode == OP_RAW_WRITE;
+        held_data    <= command_data;
       end
     end
+
+    assign write_table[k]   = held_table;
+    assign write_address[k] = held_address;
+    assign write_raw[k]     = held_raw;
+    assign write_data[k]    = held_data;
   end
 
   // commit after the CRC result of the end beat

@@ -10,7 +10,7 @@ module ifr_context
 ) (
   input  logic            clk,
   input  logic            rst_n,
-  input  logic            scan_en,
+  input  logic            test_enable,
 
   input  logic            write,
   input  logic [7:0]      write_address,
@@ -42,16 +42,16 @@ module ifr_context
     context_t stored;
 
     ifr_clock_gate u_context_gate (
-      .clk     (clk),
-      .enable  (write && write_address == 8'(index)),
-      .scan_en (scan_en),
-      .gclk    (gated_clk)
+      .clk         (clk),
+      .enable      (write && write_address == 8'(index)),
+      .test_enable (test_enable),
+      .gclk        (gated_clk)
     );
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
         stored <= '0;
-      end else begin
+      end else if (write && write_address == 8'(index)) begin
         stored <= write_fields;
       end
     end

@@ -10,7 +10,9 @@ module ifr_crc_check
 (
   input  logic  clk,
   input  logic  rst_n,
+  input  logic  test_enable,
 
+  input  logic  beat_offered,
   input  logic  beat_valid,
   /* verilator lint_off UNUSEDSIGNAL */
   input  beat_t beat,
@@ -88,7 +90,19 @@ module ifr_crc_check
     end
   end
 
-  always_ff @(posedge clk) begin
+  // pending gate
+  // beat_valid waits for the pipeline to advance, so the gate opens for any beat
+  // that is offered.
+  logic pending_clk;
+
+  ifr_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (beat_offered),
+    .test_enable (test_enable),
+    .gclk        (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
     pending_contribution <= contribution;
     pending_first        <= beat.first;
     pending_empty        <= beat.empty;
@@ -101,7 +115,17 @@ module ifr_crc_check
     end
   end
 
-  always_ff @(posedge clk) begin
+  // state gate
+  logic state_clk;
+
+  ifr_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (pending_valid),
+    .test_enable (test_enable),
+    .gclk        (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
     if (pending_valid) begin
       state <= state_next;
     end

@@ -10,6 +10,7 @@ module ifr_crc_gen
 (
   input  logic  clk,
   input  logic  rst_n,
+  input  logic  test_enable,
 
   input  logic  in_valid,
   input  beat_t in_beat,
@@ -99,8 +100,21 @@ module ifr_crc_gen
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_ready) begin
+  // CG gate
+  logic cg_load;
+  logic cg_clk;
+
+  assign cg_load = in_ready & in_valid;
+
+  ifr_clock_gate u_cg_gate (
+    .clk         (clk),
+    .enable      (cg_load),
+    .test_enable (test_enable),
+    .gclk        (cg_clk)
+  );
+
+  always_ff @(posedge cg_clk) begin
+    if (cg_load) begin
       cg_beat         <= in_beat;
       cg_contribution <= contribution;
       cg_select       <= in_beat.first ? 5'b00000 : word_select;
@@ -119,7 +133,17 @@ module ifr_crc_gen
     end
   end
 
-  always_ff @(posedge clk) begin
+  // state gate
+  logic state_clk;
+
+  ifr_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (leaving),
+    .test_enable (test_enable),
+    .gclk        (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
     if (leaving) begin
       state <= state_next;
     end

@@ -9,6 +9,7 @@ module ifr_decide
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        test_enable,
 
   input  logic                        mt_valid,
   input  entry_t                      mt,
@@ -85,13 +86,14 @@ module ifr_decide
     .WIDTH ($bits(parse_record_t)),
     .DEPTH (2)
   ) u_parse_fifo (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (accept),
-    .push_data (parse_push),
-    .pop       (first_leaves),
-    .empty     (parse_empty),
-    .head      (parse)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .push        (accept),
+    .push_data   (parse_push),
+    .pop         (first_leaves),
+    .empty       (parse_empty),
+    .head        (parse)
   );
 
   assign frames_ahead = !parse_empty;
@@ -122,13 +124,14 @@ module ifr_decide
     .WIDTH ($bits(header_record_t)),
     .DEPTH (2)
   ) u_header_fifo (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (header_return),
-    .push_data (header_push),
-    .pop       (first_leaves && !parse.config_frame),
-    .empty     (header_empty),
-    .head      (header_head)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .push        (header_return),
+    .push_data   (header_push),
+    .pop         (first_leaves && !parse.config_frame),
+    .empty       (header_empty),
+    .head        (header_head)
   );
 
   assign header = header_empty ? header_push : header_head;
@@ -147,13 +150,14 @@ module ifr_decide
     .WIDTH ($bits(outcome_record_t)),
     .DEPTH (2)
   ) u_outcome_fifo (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (outcome_push),
-    .push_data (outcome_in),
-    .pop       (first_leaves && parse.candidate),
-    .empty     (outcome_empty),
-    .head      (outcome)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .push        (outcome_push),
+    .push_data   (outcome_in),
+    .pop         (first_leaves && parse.candidate),
+    .empty       (outcome_empty),
+    .head        (outcome)
   );
 
   assign outcome_ready = !outcome_empty && (!outcome.walked || results_in == outcome.count);
@@ -164,6 +168,14 @@ module ifr_decide
                        || (header_ready && (!parse.candidate || outcome_ready)));
 
   assign first_leaves = mt_valid && mt_consume && !mt.slot && mt.beat.first;
+
+  // A first beat only leaves MT with its parse record queued, so the parse_empty
+  // term of mt_release never decides a release. This is checked in simulation.
+  always_ff @(posedge clk) begin
+    /* verilator lint_off SYNCASYNCNET */
+    parse_record_queued : assert (!rst_n || !first_leaves || !parse_empty);
+    /* verilator lint_on SYNCASYNCNET */
+  end
 
   // treatment
   logic                  rewrite;

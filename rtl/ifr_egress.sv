@@ -4,6 +4,7 @@ module ifr_egress
 (
   input  logic  clk,
   input  logic  rst_n,
+  input  logic  test_enable,
 
   input  logic  push_valid,
   input  beat_t push_beat,
@@ -57,21 +58,57 @@ module ifr_egress
 
   // OUT register, bypassing an empty skid buffer
   // It is reset and loads only real beats, so the port fields are never unknown.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The load condition stays behind the gate, because test_enable keeps the gate
+  // open in test mode.
+  logic out_load;
+  logic out_clk;
+
+  assign out_load = out_free & (push | ~skid_empty);
+
+  ifr_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (test_enable),
+    .gclk        (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_beat <= '0;
-    end else if (out_free & (push | ~skid_empty)) begin
+    end else if (out_load) begin
       out_beat <= skid_empty ? push_beat : skid_head;
     end
   end
 
   // Skid entries
-  // The tail only holds while two beats wait, and then no push is accepted.
-  always_ff @(posedge clk) begin
+  // A used value only reaches the head from a push or from the tail of a full
+  // buffer. The tail loads only with a push, which is never accepted while two
+  // beats wait.
+  logic skid_head_clk;
+  logic skid_tail_clk;
+
+  ifr_clock_gate u_skid_head_gate (
+    .clk         (clk),
+    .enable      (push | (skid_count == 2'd2)),
+    .test_enable (test_enable),
+    .gclk        (skid_head_clk)
+  );
+
+  ifr_clock_gate u_skid_tail_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (test_enable),
+    .gclk        (skid_tail_clk)
+  );
+
+  always_ff @(posedge skid_head_clk) begin
     if (skid_empty | skid_pop) begin
       skid_head <= (skid_count == 2'd2) ? skid_tail : push_beat;
     end
-    if (skid_count != 2'd2) begin
+  end
+
+  always_ff @(posedge skid_tail_clk) begin
+    if (push) begin
       skid_tail <= push_beat;
     end
   end

@@ -9,8 +9,8 @@ module ifr_engine #(
   input  logic         rst_n,
 
   input  logic         scan_mode,
-  input  logic         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
+  input  logic         scan_en,
   input  logic [15:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [15:0]  scan_out,
@@ -39,7 +39,8 @@ module ifr_engine #(
 );
   import ifr_pkg::*;
 
-  // Scan chains are stitched by the flow, so scan_in stays open here.
+  // Scan chains and their shift enable are connected by the flow, so
+  // scan_in and scan_en stay open here.
   assign scan_out = '0;
 
   // clocks and reset
@@ -74,15 +75,16 @@ module ifr_engine #(
   assign in_beat.cp    = in_cp;
 
   ifr_ingress u_ingress (
-    .clk        (clk),
-    .rst_n      (rst_n_engine),
-    .enable     (init_done),
-    .in_valid   (in_valid),
-    .in_ready   (in_ready),
-    .in_beat    (in_beat),
-    .next_valid (next_valid),
-    .next       (next),
-    .next_take  (next_take)
+    .clk         (clk),
+    .rst_n       (rst_n_engine),
+    .test_enable (scan_mode),
+    .enable      (init_done),
+    .in_valid    (in_valid),
+    .in_ready    (in_ready),
+    .in_beat     (in_beat),
+    .next_valid  (next_valid),
+    .next        (next),
+    .next_take   (next_take)
   );
 
   // input CRC check
@@ -95,6 +97,8 @@ module ifr_engine #(
   ifr_crc_check u_crc_check (
     .clk          (clk),
     .rst_n        (rst_n_engine),
+    .test_enable  (scan_mode),
+    .beat_offered (next_valid && !next.slot),
     .beat_valid   (next_take && !next.slot),
     .beat         (next.beat),
     .result_valid (crc_result_valid),
@@ -118,22 +122,23 @@ module ifr_engine #(
   logic       mt_consume;
 
   ifr_pipe u_pipe (
-    .clk        (clk),
-    .rst_n      (rst_n_engine),
-    .next_valid (next_valid),
-    .next       (next),
-    .next_take  (next_take),
-    .next_index (next_index),
-    .hold_pa    (hold_pa),
-    .pa_valid   (pa_valid),
-    .pa         (pa),
-    .pa_index   (pa_index),
-    .end_taken  (end_taken),
-    .ec_valid   (ec_valid),
-    .ec         (ec),
-    .mt_valid   (mt_valid),
-    .mt         (mt),
-    .mt_consume (mt_consume)
+    .clk         (clk),
+    .rst_n       (rst_n_engine),
+    .test_enable (scan_mode),
+    .next_valid  (next_valid),
+    .next        (next),
+    .next_take   (next_take),
+    .next_index  (next_index),
+    .hold_pa     (hold_pa),
+    .pa_valid    (pa_valid),
+    .pa          (pa),
+    .pa_index    (pa_index),
+    .end_taken   (end_taken),
+    .ec_valid    (ec_valid),
+    .ec          (ec),
+    .mt_valid    (mt_valid),
+    .mt          (mt),
+    .mt_consume  (mt_consume)
   );
 
   // parse window
@@ -159,6 +164,7 @@ module ifr_engine #(
   ifr_parser u_parser (
     .clk               (clk),
     .rst_n             (rst_n_engine),
+    .test_enable       (scan_mode),
     .next_valid        (next_valid),
     .next              (next),
     .next_take         (next_take),
@@ -216,6 +222,7 @@ module ifr_engine #(
   ifr_rewrite u_rewrite (
     .clk               (clk),
     .rst_n             (rst_n_engine),
+    .test_enable       (scan_mode),
     .next_valid        (next_valid),
     .next              (next),
     .next_index        (next_index),
@@ -272,6 +279,7 @@ module ifr_engine #(
   ) u_config (
     .clk               (clk),
     .rst_n             (rst_n_engine),
+    .test_enable       (scan_mode),
     .next_take         (next_take),
     .pa_valid          (pa_valid),
     .pa                (pa),
@@ -349,6 +357,7 @@ module ifr_engine #(
   ifr_decide u_decide (
     .clk             (clk),
     .rst_n           (rst_n_engine),
+    .test_enable     (scan_mode),
     .mt_valid        (mt_valid),
     .mt              (mt),
     .mt_consume      (mt_consume),
@@ -382,7 +391,7 @@ module ifr_engine #(
   ) u_lookup (
     .clk               (clk),
     .rst_n             (rst_n_engine),
-    .scan_en           (scan_en),
+    .test_enable       (scan_mode),
     .init_done         (init_done),
     .port_vf           (port_vf),
     .lk_valid          (lk_valid),
@@ -426,44 +435,47 @@ module ifr_engine #(
   beat_t egress_beat;
 
   ifr_aligner u_aligner (
-    .clk        (clk),
-    .rst_n      (rst_n_engine),
-    .mt_valid   (mt_valid),
-    .mt         (mt),
-    .ec_valid   (ec_valid),
-    .ec         (ec),
-    .mt_release (mt_release),
-    .params     (params),
-    .replies    (replies),
-    .mt_consume (mt_consume),
-    .crc_valid  (crc_queue_valid),
-    .crc_bad    (crc_queue_bad),
-    .crc_pop    (crc_queue_pop),
-    .out_valid  (al_valid),
-    .out_beat   (al_beat),
-    .out_ready  (al_ready)
+    .clk         (clk),
+    .rst_n       (rst_n_engine),
+    .test_enable (scan_mode),
+    .mt_valid    (mt_valid),
+    .mt          (mt),
+    .ec_valid    (ec_valid),
+    .ec          (ec),
+    .mt_release  (mt_release),
+    .params      (params),
+    .replies     (replies),
+    .mt_consume  (mt_consume),
+    .crc_valid   (crc_queue_valid),
+    .crc_bad     (crc_queue_bad),
+    .crc_pop     (crc_queue_pop),
+    .out_valid   (al_valid),
+    .out_beat    (al_beat),
+    .out_ready   (al_ready)
   );
 
   ifr_crc_gen u_crc_gen (
-    .clk       (clk),
-    .rst_n     (rst_n_engine),
-    .in_valid  (al_valid),
-    .in_beat   (al_beat),
-    .in_ready  (al_ready),
-    .out_valid (cg_valid),
-    .out_beat  (cg_beat),
-    .out_ready (cg_ready)
+    .clk         (clk),
+    .rst_n       (rst_n_engine),
+    .test_enable (scan_mode),
+    .in_valid    (al_valid),
+    .in_beat     (al_beat),
+    .in_ready    (al_ready),
+    .out_valid   (cg_valid),
+    .out_beat    (cg_beat),
+    .out_ready   (cg_ready)
   );
 
   ifr_egress u_egress (
-    .clk        (clk),
-    .rst_n      (rst_n_engine),
-    .push_valid (cg_valid),
-    .push_beat  (cg_beat),
-    .push_ready (cg_ready),
-    .out_valid  (out_valid),
-    .out_beat   (egress_beat),
-    .out_ready  (out_ready)
+    .clk         (clk),
+    .rst_n       (rst_n_engine),
+    .test_enable (scan_mode),
+    .push_valid  (cg_valid),
+    .push_beat   (cg_beat),
+    .push_ready  (cg_ready),
+    .out_valid   (out_valid),
+    .out_beat    (egress_beat),
+    .out_ready   (out_ready)
   );
 
   assign out_data  = egress_beat.data;

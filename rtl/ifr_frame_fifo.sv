@@ -5,6 +5,7 @@ module ifr_frame_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
 
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
@@ -22,10 +23,30 @@ module ifr_frame_fifo #(
   assign empty = fill == '0;
   assign head  = entry[read_pointer];
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= push_data;
+  // Entries, one gate each
+  // The write stays the load condition, because test_enable keeps every gate
+  // open in test mode, where frames still pass.
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic             write;
+    logic             entry_clk;
+    logic [WIDTH-1:0] stored;
+
+    assign write = push && write_pointer == POINTER_BITS'(index);
+
+    ifr_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (write),
+      .test_enable (test_enable),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (write) begin
+        stored <= push_data;
+      end
     end
+
+    assign entry[index] = stored;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -9,6 +9,7 @@ module ifr_ingress
 (
   input  logic   clk,
   input  logic   rst_n,
+  input  logic   test_enable,
   input  logic   enable,
 
   input  logic   in_valid,
@@ -101,9 +102,18 @@ module ifr_ingress
   end
 
   // IN register
-  // The beat fields load every cycle because IN always empties into PA or the skid
-  // buffer, and a slot's beat fields are don't care.
-  always_ff @(posedge clk) begin
+  // The beat fields load only with a kept beat. A slot's beat fields are don't
+  // care, and a dropped beat is never used.
+  logic in_clk;
+
+  ifr_clock_gate u_in_gate (
+    .clk         (clk),
+    .enable      (keep_beat),
+    .test_enable (test_enable),
+    .gclk        (in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
     in_data <= in_beat;
   end
 
@@ -111,11 +121,33 @@ module ifr_ingress
   assign in_entry.slot = in_slot;
 
   // Skid entries
-  // The tail only holds while two entries wait, and then IN is always empty.
-  always_ff @(posedge clk) begin
+  // A used value only reaches the head from a full IN or from the tail of a full
+  // buffer, and the tail only from a full IN. The tail holds while two entries
+  // wait, and then IN is always empty.
+  logic skid_head_clk;
+  logic skid_tail_clk;
+
+  ifr_clock_gate u_skid_head_gate (
+    .clk         (clk),
+    .enable      (in_full | (skid_count == 2'd2)),
+    .test_enable (test_enable),
+    .gclk        (skid_head_clk)
+  );
+
+  ifr_clock_gate u_skid_tail_gate (
+    .clk         (clk),
+    .enable      (in_full),
+    .test_enable (test_enable),
+    .gclk        (skid_tail_clk)
+  );
+
+  always_ff @(posedge skid_head_clk) begin
     if (skid_empty | skid_pop) begin
       skid_head <= (skid_count == 2'd2) ? skid_tail : in_entry;
     end
+  end
+
+  always_ff @(posedge skid_tail_clk) begin
     if (skid_count != 2'd2) begin
       skid_tail <= in_entry;
     end

@@ -11,7 +11,7 @@ module ifr_lookup
 ) (
   input  logic            clk,
   input  logic            rst_n,
-  input  logic            scan_en,
+  input  logic            test_enable,
 
   output logic            init_done,
   output logic [3:0][11:0] port_vf,
@@ -145,6 +145,7 @@ module ifr_lookup
   ifr_sram_r2p u_r2p0 (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (test_enable),
     .write         (r2p_write[0]),
     .write_address (write_address),
     .write_data    (r2p_write_word),
@@ -157,6 +158,7 @@ module ifr_lookup
   ifr_sram_r2p u_r2p1 (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (test_enable),
     .write         (r2p_write[1]),
     .write_address (write_address),
     .write_data    (r2p_write_word),
@@ -169,6 +171,7 @@ module ifr_lookup
   ifr_sram_r2p u_r2p2 (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (test_enable),
     .write         (r2p_write[2]),
     .write_address (write_address),
     .write_data    (r2p_write_word),
@@ -181,6 +184,7 @@ module ifr_lookup
   ifr_sram_r2p u_r2p3 (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (test_enable),
     .write         (r2p_write[3]),
     .write_address (write_address),
     .write_data    (r2p_write_word),
@@ -209,6 +213,7 @@ module ifr_lookup
   ifr_sram_p2r u_p2r0 (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (test_enable),
     .write         (p2r_write[0]),
     .write_address (write_address),
     .write_data    (p2r_write_word),
@@ -220,6 +225,7 @@ module ifr_lookup
   ifr_sram_p2r u_p2r1 (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (test_enable),
     .write         (p2r_write[1]),
     .write_address (write_address),
     .write_data    (p2r_write_word),
@@ -238,6 +244,7 @@ module ifr_lookup
   ifr_sram_template u_template (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (test_enable),
     .write         (fill || template_write),
     .write_address (write_address),
     .write_data    (write_data[31:0]),
@@ -249,7 +256,7 @@ module ifr_lookup
   ifr_template_actions u_actions (
     .clk           (clk),
     .rst_n         (rst_n),
-    .scan_en       (scan_en),
+    .test_enable   (test_enable),
     .write         (template_write),
     .write_address (wr_address),
     .write_action  (wr_data[31:30]),
@@ -259,20 +266,25 @@ module ifr_lookup
 
   // port default VF_IDs
   for (genvar port = 0; port < 4; port++) begin : g_port
+    logic        written;
     logic        gated_clk;
     logic [11:0] stored;
 
+    assign written = wr_valid && wr_table == TABLE_PORT_VF && wr_address == 8'(port);
+
+    // The gate is open throughout test mode, where frames still run, so the
+    // write condition stays on the register as well.
     ifr_clock_gate u_port_gate (
-      .clk     (clk),
-      .enable  (wr_valid && wr_table == TABLE_PORT_VF && wr_address == 8'(port)),
-      .scan_en (scan_en),
-      .gclk    (gated_clk)
+      .clk         (clk),
+      .enable      (written),
+      .test_enable (test_enable),
+      .gclk        (gated_clk)
     );
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
         stored <= '0;
-      end else begin
+      end else if (written) begin
         stored <= wr_data[11:0];
       end
     end
@@ -296,7 +308,7 @@ module ifr_lookup
   ) u_context (
     .clk            (clk),
     .rst_n          (rst_n),
-    .scan_en        (scan_en),
+    .test_enable    (test_enable),
     .write          (wr_valid && wr_table == TABLE_CONTEXT),
     .write_address  (wr_address),
     .write_fields   ({wr_data[40:11], wr_data[7:0]}),
@@ -324,6 +336,7 @@ module ifr_lookup
   ifr_counters u_counters (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (test_enable),
     .increment     ({count_exception,
                      count_crc_error,
                      ec_lookup && ec_uncorrectable,
@@ -353,7 +366,17 @@ module ifr_lookup
     end
   end
 
-  always_ff @(posedge clk) begin
+  // request gate
+  logic rd_clk;
+
+  ifr_clock_gate u_rd_gate (
+    .clk         (clk),
+    .enable      (lk_valid),
+    .test_enable (test_enable),
+    .gclk        (rd_clk)
+  );
+
+  always_ff @(posedge rd_clk) begin
     rd_kind <= lk_kind;
     rd_tag <= lk_tag;
     rd_table <= lk_table;
@@ -404,7 +427,17 @@ module ifr_lookup
     end
   end
 
-  always_ff @(posedge clk) begin
+  // CP gate
+  logic cp_clk;
+
+  ifr_clock_gate u_cp_gate (
+    .clk         (clk),
+    .enable      (rd_valid),
+    .test_enable (test_enable),
+    .gclk        (cp_clk)
+  );
+
+  always_ff @(posedge cp_clk) begin
     cp_kind <= rd_kind;
     cp_tag <= rd_tag;
     cp_table <= rd_table;
@@ -481,7 +514,17 @@ module ifr_lookup
     end
   end
 
-  always_ff @(posedge clk) begin
+  // EC gate
+  logic ec_clk;
+
+  ifr_clock_gate u_ec_gate (
+    .clk         (clk),
+    .enable      (cp_valid),
+    .test_enable (test_enable),
+    .gclk        (ec_clk)
+  );
+
+  always_ff @(posedge ec_clk) begin
     ec_kind <= cp_kind;
     ec_tag <= cp_tag;
     ec_vf <= cp_vf;
@@ -592,7 +635,19 @@ module ifr_lookup
     end
   end
 
-  always_ff @(posedge clk) begin
+  // result gate
+  // Between results the res_* registers keep their last values, so every user
+  // must read them only with res_valid.
+  logic mt_clk;
+
+  ifr_clock_gate u_mt_gate (
+    .clk         (clk),
+    .enable      (ec_valid),
+    .test_enable (test_enable),
+    .gclk        (mt_clk)
+  );
+
+  always_ff @(posedge mt_clk) begin
     res_kind <= ec_kind;
     res_tag <= ec_tag;
     res_header.forward <= forward;

@@ -9,6 +9,7 @@ module ifr_parser
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
 
   input  logic             next_valid,
   input  entry_t           next,
@@ -93,8 +94,19 @@ module ifr_parser
   logic        config_frame;
   logic        sequence_start;
   logic [1:0]  port;
+  logic        first_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // first beat gate
+  // It opens for a first beat that is offered, and next_take, which comes late,
+  // stays the load condition.
+  ifr_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (next_valid && !next.slot && next.beat.first),
+    .test_enable (test_enable),
+    .gclk        (first_clk)
+  );
+
+  always_ff @(posedge first_clk or negedge rst_n) begin
     if (!rst_n) begin
       has_vft        <= 1'b0;
       vft_vf         <= 12'd0;
@@ -185,26 +197,39 @@ module ifr_parser
   logic        candidate_held;
   logic        name_server_held;
   logic [11:0] ingress_vf_held;
+  logic        held_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      accepted         <= 1'b0;
-      exception_held   <= 1'b0;
-      candidate_held   <= 1'b0;
-      name_server_held <= 1'b0;
-      ingress_vf_held  <= 12'd0;
+      accepted <= 1'b0;
     end else begin
       if (next_take && !next.slot && next.beat.first) begin
         accepted <= 1'b0;
       end else if (accept) begin
         accepted <= 1'b1;
       end
-      if (accept) begin
-        exception_held   <= window_exception;
-        candidate_held   <= window_candidate;
-        name_server_held <= window_name_server;
-        ingress_vf_held  <= header_vf;
-      end
+    end
+  end
+
+  // class gate
+  ifr_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (header_select),
+    .test_enable (test_enable),
+    .gclk        (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      exception_held   <= 1'b0;
+      candidate_held   <= 1'b0;
+      name_server_held <= 1'b0;
+      ingress_vf_held  <= 12'd0;
+    end else if (accept) begin
+      exception_held   <= window_exception;
+      candidate_held   <= window_candidate;
+      name_server_held <= window_name_server;
+      ingress_vf_held  <= header_vf;
     end
   end
 

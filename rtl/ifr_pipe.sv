@@ -9,6 +9,7 @@ module ifr_pipe
 (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_enable,
 
   input  logic       next_valid,
   input  entry_t     next,
@@ -74,21 +75,51 @@ module ifr_pipe
     end
   end
 
-  // Entries load whenever their position is free to take one. An entry loaded
-  // with its valid bit low is never used.
-  always_ff @(posedge clk) begin
+  // Entry gates
+  // A position's gate opens while the position behind it holds a valid entry,
+  // and the ready stays the load condition because it waits for mt_consume. An
+  // entry that is not loaded would have had its valid bit low, so it is never
+  // used.
+  logic [4:0] entry_enable;
+  logic [4:0] entry_clk;
+
+  assign entry_enable = {ec_valid, cp_valid, rd_valid, pa_valid, next_valid};
+
+  for (genvar position = 0; position < 5; position++) begin : g_entry_gate
+    ifr_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_enable[position]),
+      .test_enable (test_enable),
+      .gclk        (entry_clk[position])
+    );
+  end
+
+  // entries
+  always_ff @(posedge entry_clk[0]) begin
     if (pa_ready) begin
       pa <= next;
     end
+  end
+
+  always_ff @(posedge entry_clk[1]) begin
     if (rd_ready) begin
       rd_entry <= pa;
     end
+  end
+
+  always_ff @(posedge entry_clk[2]) begin
     if (cp_ready) begin
       cp_entry <= rd_entry;
     end
+  end
+
+  always_ff @(posedge entry_clk[3]) begin
     if (ec_ready) begin
       ec <= cp_entry;
     end
+  end
+
+  always_ff @(posedge entry_clk[4]) begin
     if (mt_ready) begin
       mt <= ec;
     end

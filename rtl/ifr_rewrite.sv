@@ -10,6 +10,7 @@ module ifr_rewrite
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        test_enable,
 
   input  logic                        next_valid,
   input  entry_t                      next,
@@ -260,9 +261,23 @@ module ifr_rewrite
   // Payload words 0 and 1 of a name-server frame with an early payload are kept as
   // their beat passes PA, so that beat moves on before the action is known.
   logic [1:0][23:0] early_id;
+  logic             early_load;
+  logic             early_clk;
 
-  always_ff @(posedge clk) begin
-    if (pa_valid && !pa.slot && pa_index == code_beat - 3'd1) begin
+  assign early_load = pa_valid && !pa.slot && pa_index == code_beat - 3'd1;
+
+  // early word gate
+  // early_load stays the load condition, because test_enable keeps the gate open
+  // in test mode.
+  ifr_clock_gate u_early_gate (
+    .clk         (clk),
+    .enable      (early_load),
+    .test_enable (test_enable),
+    .gclk        (early_clk)
+  );
+
+  always_ff @(posedge early_clk) begin
+    if (early_load) begin
       early_id[0] <= {pa_byte[9], pa_byte[10], pa_byte[11]};
       early_id[1] <= {pa_byte[13], pa_byte[14], pa_byte[15]};
     end
@@ -395,9 +410,21 @@ module ifr_rewrite
   logic [11:0] frame_dest_vf;
   logic [7:0]  egress_domain;
   logic [6:0]  egress_area;
+  logic        header_return;
+  logic        egress_clk;
 
-  always_ff @(posedge clk) begin
-    if (res_valid && res_kind == LK_HEADER) begin
+  assign header_return = res_valid && res_kind == LK_HEADER;
+
+  // egress field gate
+  ifr_clock_gate u_egress_gate (
+    .clk         (clk),
+    .enable      (header_return),
+    .test_enable (test_enable),
+    .gclk        (egress_clk)
+  );
+
+  always_ff @(posedge egress_clk) begin
+    if (header_return) begin
       frame_dest_vf <= res_header.dest_vf;
       egress_domain <= res_header.egress.domain;
       egress_area   <= res_header.egress.area;
@@ -441,12 +468,37 @@ module ifr_rewrite
 
   logic [MAX_LISTED-1:0][4:0]  listed_body_word;
   logic [MAX_LISTED-1:0][23:0] listed_new_id;
+  logic                        word_clk;
+  logic                        result_clk;
 
-  always_ff @(posedge clk) begin
+  // listed word gate
+  // Words are only issued in WALK, and walk_issue, which is late, stays the load
+  // condition.
+  ifr_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (state == WALK),
+    .test_enable (test_enable),
+    .gclk        (word_clk)
+  );
+
+  // listed result gate
+  ifr_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (payload_return),
+    .test_enable (test_enable),
+    .gclk        (result_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     for (int k = 0; k < MAX_LISTED; k++) begin
       if (walk_issue && issued == 3'(k)) begin
         listed_body_word[k] <= word - {2'd0, frame_old_ext, 1'b0};
       end
+    end
+  end
+
+  always_ff @(posedge result_clk) begin
+    for (int k = 0; k < MAX_LISTED; k++) begin
       if (payload_return && res_tag == 3'(k)) begin
         listed_new_id[k] <= payload_id;
         listed_fail[k]   <= payload_fail;

@@ -2,6 +2,7 @@
 module ifr_sram_r2p (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        write,
   input  logic [7:0]  write_address,
   input  logic [63:0] write_data,
@@ -25,15 +26,45 @@ module ifr_sram_r2p (
     end
   end
 
-  // The address and data load only with a write. Free-running, the same
-  // registers in every wrapper would take the same word and be merged by
-  // synthesis into one set far from most of the macros.
-  always_ff @(posedge clk) begin
-    if (write) begin
-      held_address <= write_address;
-      held_data <= write_data;
+  // The address and data are clocked only for a write. They are read only in
+  // the cycle after they load, so they need no load condition of their own
+  // while test mode holds the gate open. Free-running, the same registers in
+  // every wrapper would take the same word and be merged by synthesis into one
+  // set far from most of the macros.
+  logic write_clk;
+
+  ifr_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write),
+    .test_enable (test_enable),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    held_address <= write_address;
+    held_data <= write_data;
+  end
+
+  // read register
+  // The macro's output changes only at the edge that takes a read, so the
+  // output registers are clocked only at the edge after it.
+  logic read_held;
+  logic capture_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_held <= 1'b0;
+    end else begin
+      read_held <= read;
     end
   end
+
+  ifr_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_held),
+    .test_enable (test_enable),
+    .gclk        (capture_clk)
+  );
 
   logic [7:0]  macro_address;
   logic [63:0] macro_data;
@@ -64,13 +95,13 @@ module ifr_sram_r2p (
   // takes most of the period and leaves no room for logic in front of these registers.
   // read_data feeds the correction and read_copy the syndrome trees, which
   // span the bank, so read_data keeps a short net beside its pin.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge capture_clk) begin
     read_data <= macro_data;
   end
 
   // Only the copy has a reset. Two plain registers on one input would be
   // merged by synthesis.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_copy <= '0;
     end else begin

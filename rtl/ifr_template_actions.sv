@@ -4,7 +4,7 @@ module ifr_template_actions
 (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic       scan_en,
+  input  logic       test_enable,
   input  logic       write,
   input  logic [7:0] write_address,
   input  logic [1:0] write_action,
@@ -18,16 +18,16 @@ module ifr_template_actions
     logic [31:0][1:0] stored;
 
     ifr_clock_gate u_action_gate (
-      .clk     (clk),
-      .enable  (write && write_address[7:5] == 3'(group)),
-      .scan_en (scan_en),
-      .gclk    (gated_clk)
+      .clk         (clk),
+      .enable      (write && write_address[7:5] == 3'(group)),
+      .test_enable (test_enable),
+      .gclk        (gated_clk)
     );
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
         stored <= {32{ACTION_CP}};
-      end else begin
+      end else if (write && write_address[7:5] == 3'(group)) begin
         stored[write_address[4:0]] <= write_action;
       end
     end

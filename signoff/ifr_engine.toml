@@ -55,6 +55,12 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "in SHIFT the reset synchronizers are held clear and bypassed, so rst_n resets every flip-flop directly; the test controller keeps it released while scan_clk runs"
 
+# Reads of every table, the fourth command of a frame above all, made to wait at MT by a stalled egress
+[[extra_bench]]
+top = "config_stall_tb"
+files = ["model/ifr_model.sv", "tb/ifr_frames.sv", "tests/config_stall/config_stall_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 [power]
 workload = "test=workload"
 

@@ -10,7 +10,8 @@ foreach lib $macro_libs {
 }
 
 # RTL
-read_slang {*}$::env(RTL_FILES) --top $design
+# The RTL's simulation assertions have no cells, so synthesis leaves them out.
+read_slang {*}$::env(RTL_FILES) --top $design --ignore-assertions
 hierarchy -check -top $design
 
 # Generic synthesis

@@ -192,3 +192,4 @@ signoff:
 -include mk/views.mk
 -include mk/scan.mk
 -include mk/netsim.mk
+-include mk/assertions.mk

@@ -69,12 +69,14 @@ proc arrival {pin} {
 
 # Sinks
 # Every flop outside the rate mux and its synchronizers, and every SRAM
-# clock pin, must see eng_clk. The rate mux flops run on the PLL clocks
+# clock pin, must see eng_clk. Clock gates are part of the tree. The rate mux flops run on the PLL clocks
 # ahead of the tree and are listed apart.
 sta::worst_slack_cmd max
 set pins {}
 foreach pin [all_registers -clock_pins] {
-  dict set pins [get_full_name $pin] $pin
+  if {![string match sg13g2_*lgcp_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    dict set pins [get_full_name $pin] $pin
+  }
 }
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {

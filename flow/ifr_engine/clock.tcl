@@ -39,6 +39,107 @@ foreach master $macro_masters {
   }
 }
 
+proc center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Clock gate copies
+# A gate of the RTL covers a whole bank, up to 400 flops across a band.
+# Built as one tree below each gate, such banks were clocked 1.97 to 3.67 ns
+# after the root. Each gate is copied instead for every group of up to
+# $cts_gate_group_size of its flops, and each copy drives a buffer beside it
+# and below that one leaf buffer for every $cts_cluster_size flops. The tree
+# builder then sees only the copies, about a hundred sinks where it had
+# thousands of flops, and every gated flop sits the same three cells below
+# the tree.
+proc split_pins {pins size span} {
+  set points [lmap pin $pins {concat [list $pin] [center [[$pin getInst] getBBox]]}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] <= $size && $width + $height <= $span} {
+    return [list $pins]
+  }
+  set points [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+  set half [expr {[llength $points] / 2}]
+  set low [lmap point [lrange $points 0 [expr {$half - 1}]] {lindex $point 0}]
+  set high [lmap point [lrange $points $half end] {lindex $point 0}]
+  return [concat [split_pins $low $size $span] [split_pins $high $size $span]]
+}
+
+proc place_at_pins {inst pins} {
+  set xs [lmap pin $pins {lindex [center [[$pin getInst] getBBox]] 0}]
+  set ys [lmap pin $pins {lindex [center [[$pin getInst] getBBox]] 1}]
+  set master [$inst getMaster]
+  set x [expr {round(([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs] - [$master getWidth]) / 2)}]
+  set y [expr {round(([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys] - [$master getHeight]) / 2)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+set driver_master [[ord::get_db] findMaster $cts_tree_buffer]
+set leaf_master [[ord::get_db] findMaster $cts_leaf_buffer]
+set gates [lmap name [instances_of sg13g2_slgcp_1] {$block findInst $name}]
+set group_span [expr {$cts_gate_group_span * [$block getDbUnitsPerMicron]}]
+set leaf_span [expr {$cts_cluster_diameter * [$block getDbUnitsPerMicron]}]
+set group_number 0
+set leaf_count 0
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set copy $gate
+  foreach group [split_pins $sinks $cts_gate_group_size $group_span] {
+    if {$copy eq ""} {
+      set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy$group_number"]
+      foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+    }
+    [$copy findITerm GCLK] disconnect
+    set net [odb::dbNet_create $block clk_gate_$group_number]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    place_at_pins $copy $group
+
+    set driver [odb::dbInst_create $block $driver_master clkbuf_gate_$group_number]
+    [$driver findITerm A] connect $net
+    set driven [odb::dbNet_create $block clk_gate_${group_number}_driven]
+    $driven setSigType CLOCK
+    [$driver findITerm X] connect $driven
+    place_at_pins $driver $group
+
+    set leaf_number 0
+    foreach cluster [split_pins $group $cts_cluster_size $leaf_span] {
+      set leaf [odb::dbInst_create $block $leaf_master clkbuf_gate_${group_number}_$leaf_number]
+      [$leaf findITerm A] connect $driven
+      set leaf_net [odb::dbNet_create $block clk_gate_${group_number}_$leaf_number]
+      $leaf_net setSigType CLOCK
+      [$leaf findITerm X] connect $leaf_net
+      foreach iterm $cluster {
+        $iterm disconnect
+        $iterm connect $leaf_net
+      }
+      place_at_pins $leaf $cluster
+      incr leaf_number
+      incr leaf_count
+    }
+    incr group_number
+    set copy ""
+  }
+  odb::dbNet_destroy $gated_net
+}
+global_connect
+detailed_placement
+puts "Clock gates: [llength $gates] gates of the RTL, $group_number with their copies, $leaf_count leaf buffers below them"
+elapsed "clock gate copies"
+
 # Channel A branch
 # Channel A lies between the two R2P rows and is reached only through the
 # corridor, so a wire into it from the control band goes round the macros.
@@ -95,18 +196,16 @@ foreach inst [$block getInsts] {
   }
 }
 clock_tree_synthesis -root_buf $cts_root_buffer -tree_buf $cts_tree_buffer \
-  -sink_clustering_buffer $cts_leaf_buffer -buf_list [list $cts_leaf_buffer $cts_tree_buffer] \
+  -sink_clustering_buffer $cts_tree_buffer -buf_list [list $cts_leaf_buffer $cts_tree_buffer] \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance -repair_clock_nets -dont_use_dummy_load
+  -macro_clustering_size $cts_cluster_size -macro_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance -repair_clock_nets -dont_use_dummy_load \
+  -clk_nets [list [$root_net getName] [$channel_net getName]]
 foreach inst [concat $clocking [list $branch]] {
   $inst setPlacementStatus PLACED
 }
 elapsed "clock tree"
-
-proc center {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 # PLL port nets
 # Each PLL clock reaches only its rate mux gate and a few flops next to its
@@ -218,6 +317,28 @@ foreach entry $sram_pins {
 }
 elapsed "SRAM clock pins"
 
+# Channel A branch at the root
+# The builder takes the branch buffer for one more sink and hangs it at a
+# leaf, nine buffers down. It is moved to the root net, and the balance
+# below delays it in the corridor instead.
+set branch_input [$branch findITerm A]
+set branch_leaf [$branch_input getNet]
+$branch_input disconnect
+$branch_input connect [[[$block findInst u_clocking.u_test_mux.u_cell] findITerm X] getNet]
+set leaf_loads 0
+foreach iterm [$branch_leaf getITerms] {
+  if {[$iterm isInputSignal]} {
+    incr leaf_loads
+  }
+}
+if {$leaf_loads == 0} {
+  foreach iterm [$branch_leaf getITerms] {
+    set driver [$iterm getInst]
+  }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $branch_leaf
+}
+
 # Root drive
 # The builder puts the first buffers of both the register and the gate
 # trees in the middle of the die and leaves the test mux to drive the trunk
@@ -263,15 +384,75 @@ read_sdc_strict constraints/$main_mode.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
-set channel_sinks [lmap iterm $channel_pins {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-set other_sinks {}
-foreach pin [all_registers -clock_pins] {
-  if {![string match u_clocking.* [get_full_name $pin]]} {
-    lappend other_sinks $pin
+# A gate in the channel stands for the flops below it.
+proc flops_below {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {$master eq "sg13g2_slgcp_1"} {
+    set output GCLK
+  } elseif {[string match sg13g2_buf_* $master]} {
+    set output X
+  } else {
+    return [list "[$inst getName]/[[$iterm getMTerm] getName]"]
+  }
+  set names {}
+  foreach sink [[[$inst findITerm $output] getNet] getITerms] {
+    if {[$sink isInputSignal]} {
+      lappend names {*}[flops_below $sink]
+    }
+  }
+  return $names
+}
+
+set channel_sinks {}
+foreach iterm $channel_pins {
+  foreach name [flops_below $iterm] {
+    lappend channel_sinks [get_pins $name]
   }
 }
-# Every eighth of the other flops is enough for the mean.
-set other_sinks [lmap {pin skip1 skip2 skip3 skip4 skip5 skip6 skip7} [lsort -dictionary $other_sinks] {set pin}]
+set other_sinks {}
+set free_sinks {}
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  set net [get_full_name [get_nets -of_objects $pin]]
+  if {$net ni {pll_clk pll_div2_clk} && ![string match sg13g2_*lgcp_* [get_property $cell ref_name]]} {
+    lappend other_sinks $pin
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {![string match clkbuf_gate_* [get_full_name [get_cells -of_objects $driver]]]} {
+      lappend free_sinks $pin
+    }
+  }
+}
+
+# Free flops and SRAMs
+# The few flops without a gate (valid bits, pointers, states) and the SRAMs
+# hang on the tree's own leaves, three cells above the gated flops, so they
+# get buffers in front of them until they are clocked with the rest.
+set gated_mean [mean_arrival $other_sinks]
+set level 0
+set added 1
+while {$added && $level < 6} {
+  set added 0
+  set number 0
+  set free_leaves [dict create]
+  foreach pin $free_sinks {
+    dict lappend free_leaves [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  dict for {net pins} $free_leaves {
+    if {[mean_arrival $pins] < $gated_mean - 80e-12} {
+      insert_buffer -buffer_cell $cts_leaf_buffer -load_pins $pins -buffer_name clkbuf_free_${level}_$number \
+        -net_name clk_free_${level}_$number
+      incr added
+    }
+    incr number
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  puts [format "Free flops and SRAMs: %d buffers at level %d, mean clock %.3f ns, all flops %.3f ns" $added \
+    $level [sta::time_sta_ui [mean_arrival $free_sinks]] [sta::time_sta_ui $gated_mean]]
+  incr level
+}
+
 set target [mean_arrival $other_sinks]
 # A buffer in the chain adds about 0.1 ns, so all but the last are put in
 # at once and the rest one at a time.

@@ -120,6 +120,8 @@ set cts_root_buffer sg13g2_buf_8
 set cts_tree_buffer sg13g2_buf_8
 set cts_leaf_buffer sg13g2_buf_4
 set cts_cluster_size 8
+set cts_gate_group_size 64
+set cts_gate_group_span 250
 set cts_cluster_diameter 100
 set cts_buffer_distance 200
 

@@ -14,10 +14,11 @@ CHECK_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,256x64 256x48 256x32,$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(macro)_c2_bm_bist_slow_1p08V_125C.lib)
 
 # $(call plain_verilog,RTL FILES,OUTPUT)
+# The simulation assertions of the RTL are for the bench, not these checks.
 define plain_verilog
 @mkdir -p $(dir $(2))
 yosys -q -l $(basename $(2)).log -p "$(foreach lib,$(CHECK_LIBERTY),read_liberty -lib $(lib);) \
-  read_slang $(1) --top ifr_engine; hierarchy -check -top ifr_engine; \
+  read_slang $(1) --top ifr_engine --ignore-assertions; hierarchy -check -top ifr_engine; \
   proc; bwmuxmap; opt_clean; write_verilog -noattr $(2)"
 endef
 

@@ -170,10 +170,11 @@ module ifr_decide
   assign first_leaves = mt_valid && mt_consume && !mt.slot && mt.beat.first;
 
   // A first beat only leaves MT with its parse record queued, so the parse_empty
-  // term of mt_release never decides a release. This is checked in simulation.
+  // term of mt_release never decides a release. This is checked in simulation,
+  // outside reset and while the reset is still unknown at power-up.
   always_ff @(posedge clk) begin
     /* verilator lint_off SYNCASYNCNET */
-    parse_record_queued : assert (!rst_n || !first_leaves || !parse_empty);
+    parse_record_queued : assert (rst_n !== 1'b1 || !first_leaves || !parse_empty);
     /* verilator lint_on SYNCASYNCNET */
   end
 

@@ -193,3 +193,4 @@ signoff:
 -include mk/scan.mk
 -include mk/netsim.mk
 -include mk/assertions.mk
+-include mk/power.mk

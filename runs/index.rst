@@ -125,6 +125,17 @@ beside this file.
      - 0 (DRC, the kit's main rules)
      - 918,099
      - ``r10_release_signoff.rst``
+   * - r11
+     - 50f148b
+     - r10's database rebuilt by ``make eco``; sign-off's power check in
+       HIGH and LOW, typical and slow, workload, 2GFC rate and idle
+     - +0.035 (the last ECO round's own reading, as in r10)
+     - 0
+     - +0.032 (the last ECO round's own reading)
+     - 0
+     -
+     - 918,099
+     - ``r11_power_of_release_1_0.rst``
 
 The pictures in ``images/`` are written by ``flow/lib/image.tcl``
 (``make place`` for ``placed.png``, ``make image`` for ``final.png``).

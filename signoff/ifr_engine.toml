@@ -1,6 +1,6 @@
 # Sign-off of the flat block ifr_engine
 include = "signoff/ifr_engine.limits.toml"
-design = "design.json"
+design = "$design"
 # pll_div2_clk is pll_clk divided in the chip PLL and edge-aligned with it.
 related_clocks = [["pll_clk", "pll_div2_clk"]]
 
@@ -61,8 +61,18 @@ top = "config_stall_tb"
 files = ["model/ifr_model.sv", "tb/ifr_frames.sv", "tests/config_stall/config_stall_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
+# The power check measures other modes, corners and loads by -D (make
+# power-signoff), and the main run takes the defaults.
+[vars]
+design = "design.json"
+power_mode = "high"
+power_corner = "typ_1p20V_25C"
+power_workload = "test=workload"
+
 [power]
-workload = "test=workload"
+mode = "$power_mode"
+corner = "$power_corner"
+workload = "$power_workload"
 
 # The kit's extra rules are left out, as at a release of a block of over
 # 10,000 cells; they ran with no marker on run r07.

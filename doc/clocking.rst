@@ -108,29 +108,67 @@ Test mux and clock tree
 =======================
 
 A cell mux (``ifr_cell_mux2``) driven by ``scan_mode`` picks ``eng_clk`` or
-``scan_clk`` and drives the root of the tree. The engine's clock gates
-(``ifr_clock_gate``) take ``scan_en`` on their test enable, so all gated
-flip-flops shift in SHIFT.
+``scan_clk`` and drives the root of the tree.
 
 The insertion delay, from the clock pins to every flip-flop and SRAM, must
 stay at most 2.7 ns in HIGH and in LOW, because the neighbouring block's
-budget assumes it. The estimate is 2.4 to 2.5 ns, so one more level of
-clock gating would reach the limit. The skew target is 0.6 ns.
+budget assumes it. The skew target is 0.6 ns.
+
+Clock gates
+-----------
+
+Almost every register bank loads only some cycles, and a flop on a free
+clock draws about 5.9 uW at its clock pin whether it loads or not (run
+r11). So every bank that does not load every cycle sits behind a clock gate
+(``ifr_clock_gate``, the kit's latch gate ``sg13g2_slgcp_1``): the
+configuration reply and write slots, the lookup's RD, CP, EC and result
+stages, the SRAM wrappers' write and output registers, the counters, the
+contexts, port VF_IDs and template actions, the ingress and egress
+registers and skid buffers, the positions PA to MT, the parser's fields,
+the rewrite list, the decision FIFO entries, the aligner and the CRC
+stages. A position's gate opens while the entry behind it is valid, and a
+table's gate with its write. 88 gates in the RTL cover 6,657 of the 6,809
+flops. The rest are valid bits, pointers, state machines, the
+initialization counter and the flops of the clocking unit.
+
+The gate's test enable is ``scan_mode``, so in test mode every gate is open
+and shift and capture clock every flop. The engine also runs frames in
+test mode, so every gated register keeps its own load condition and a
+gate that is held open changes nothing. The SRAM write registers, which are
+read only in the cycle after a write, are the one exception.
+
+Tree
+----
+
+A gate in the RTL covers a whole bank, up to 403 flops spread over a band.
+Built as one tree below each gate, such banks were clocked 1.97 to 3.67 ns
+after the root at the tree step, far outside both limits. The clock stage
+therefore copies each gate for every group of up to 64 of its flops within
+250 um, places the copy in the middle of the group, and puts a buf_8 beside
+it and a buf_4 leaf for every 8 flops within 100 um below that. Every gated
+flop then sits the same three cells below the tree, and the tree builder
+sees 538 gate copies and the few free flops instead of 6,800 sinks. It
+builds about 170 buffers above them, buf_4 leaves and buf_8 branches. The
+free flops and the SRAMs hang on its own leaves, three cells above the
+gated flops, so the stage puts buf_4s in front of them, group by group,
+until their mean arrival matches the gated flops'.
 
 Channel A, between the two R2P rows, can only be reached through the
 corridor. A tree built without that knowledge feeds the channel's flops
 from the control band, and once routed those wires go round the macro
-rows (up to 3.18 ns of insertion in run r05). The channel's flops
+rows (up to 3.18 ns of insertion in run r05). The channel's gate copies
 therefore get a branch of their own, from a ``sg13g2_buf_16`` in the
-corridor at channel height, which the clock stage delays with buffers
-until the channel's mean arrival matches the rest of the tree. The R2P
-clock pins hang on that branch, the other SRAM clock pins on the nearest
-register tree leaf with room under the fanout limit of 8.
+corridor at channel height. The builder hangs that buffer at one of its
+leaves, so the stage moves it to the root and delays it with buffers in
+the corridor until the channel's mean arrival matches the rest of the
+tree. The R2P clock pins hang on that branch, the other SRAM clock pins on
+the nearest register tree leaf with room under the fanout limit of 8.
 
-On the final database of run r07, with extracted wires, the project's
-clock check measured 1.962 to 2.315 ns in HIGH and 1.984 to 2.337 ns in
-LOW, with 0.353 ns of skew. The flops of the rate mux and its
-synchronizers are clocked from the PLL ports through one buffer each.
+At the tree step, on estimated wires, the project's clock check reads
+2.452 to 2.862 ns with 0.410 ns of skew (release 1.0's tree database read
+2.817 ns at most). Extracted wires read about 0.3 ns less than these
+estimates in release 1.0. The flops of the rate mux and its synchronizers
+are clocked from the PLL ports through one buffer each.
 
 Resets
 ======

@@ -260,3 +260,77 @@ lookups against commits (no macro read in a held-write cycle, no double
 request on the table port); the command-code rule for O of 0, 8 and 16 and
 0 to 4 payload words; latency (8 and 9 cycles) and throughput (2,241 MB/s).
 Timing, hold, scan stitching and the flow were not part of this review.
+
+Release 1.1: clock gating
+=========================
+
+Release 1.1 puts clock gates in front of every register bank that does not
+load every cycle (see the clocking notes). The changed RTL was read against
+the specification by working cases through each gate cycle by cycle: a
+beat taken in the cycle a position frees, a configuration write committed
+just before a frame, a reset in mid-frame and the first cycle after it, an
+egress stall, and test mode with frames. The release 1.0 RTL was run beside
+the changed RTL on the same inputs, the twelve bench runs with seeds 1 to
+9, a test-mode stress run and a stalled-reply run, and every output was
+compared on every engine clock. Only the unused words of end beats
+differed, which the specification leaves undefined. No functional fault
+was found. The faults below are in the physical design, the documents and
+the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - case
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+   * - P1
+     - Each gate of the RTL drives one tree for its whole bank, up to 403
+       flops across a band. At the tree step the banks were clocked 1.97 to
+       3.67 ns after the root, and the channel A branch lost its flops to
+       gates placed outside the channel. Setup was -0.216 ns at the gate of
+       an R2P write register.
+     - high
+     - The clock stage copies each gate for every group of up to 64 of its
+       flops, with a buffer beside each copy and a leaf for every 8 flops,
+       balances the free flops and SRAMs to the gated ones, and moves the
+       channel branch to the root.
+     - ``make check-clock``; sign-off's slack and clocks checks
+   * - P2
+     - The parse record assertion fired seven times in the four-state
+       check, which holds ``rst_n`` unknown at power-up.
+     - low
+     - The assertion is held off while ``rst_n`` is not 1, and the
+       four-state and rate-switch copies of the RTL leave assertions out.
+     - ``make check-four-state`` (no error line)
+   * - P3
+     - The clocking notes still gave ``scan_en`` as the gates' test
+       enable, the microarchitecture said that the late strobes reach only
+       the read enables and that the SRAM write registers load only with a
+       write, and a comment in the rewrite unit called ``walk_issue`` late.
+     - low
+     - The documents and the comment now say what the RTL does.
+     -
+   * - P4
+     - The bench never holds a configuration reply at MT past the cycle
+       its read returns, so the stored copy of reply slot 3 can be dropped
+       (mutants 1 and 105 of the draw survive).
+     - low
+     - An extra bench, ``config_stall``, makes reads of every table wait
+       at MT behind a stalled egress. The top bench is locked.
+     - mutants (29 of 30 and 20 of 20 with the extra bench)
+   * - P5
+     - The egress register's gate takes ``out_ready`` from its port in the
+       enable, with +0.103 ns of setup after the tree at the tree step.
+     - low
+     - Kept. The gating check is timed at sign-off in every mode and
+       corner.
+     - sign-off's slack check (gating)
+   * - P6
+     - The interface notes leave read data bits above a field's width
+       undefined, while the specification says they read as zero.
+     - low
+     - Open. Neither the bench nor the extra bench checks those bits.
+     -

@@ -116,7 +116,7 @@ corrected at t+3 and compared and merged at t+4, and the result
 latency is fixed and independent of the beat stalls. The macro addresses
 are selected by ``lk_config``, which the configuration decode drives from
 PA's registers, so the late header and listed-ID strobes reach only the
-read enables.
+read enables and the enable of the RD stage's clock gate.
 
 The EC registers hold every bank's word and its error flags, and a
 configuration read's reply word is selected from them in MT. Each R2P
@@ -166,9 +166,11 @@ cycle would be lost. The beat path therefore makes no request in it.
 ``init_done`` rises one cycle after the last fill write has been
 registered. The encoders stay in ``ifr_lookup``, and their word reaches the
 write registers of all four R2P macros, flop to flop. The address and data
-registers load only with a write. Loaded every cycle, the registers of the
-four R2P wrappers would hold the same word and synthesis would merge them
-into one. While a write is held, ``A_DIN``, the write address, ``A_WEN`` and
+registers load only with a write, behind a clock gate of their own. Loaded
+every cycle, the registers of the four R2P wrappers would hold the same
+word and synthesis would merge them into one. In test mode the gate is held
+open and they load every cycle, which changes nothing, because they are
+only read in the cycle after a write. While a write is held, ``A_DIN``, the write address, ``A_WEN`` and
 ``A_MEN`` come from the write register through at most one mux or OR gate,
 so the macros' hold time on these pins (up to 1.08 ns at the slow corner)
 must be met by delay that the flow adds on their nets. Read addresses

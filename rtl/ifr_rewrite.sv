@@ -472,8 +472,8 @@ module ifr_rewrite
   logic                        result_clk;
 
   // listed word gate
-  // Words are only issued in WALK, and walk_issue, which is late, stays the load
-  // condition.
+  // Words are only issued in WALK, and walk_issue stays the load condition,
+  // since test_enable keeps the gate open in test mode.
   ifr_clock_gate u_word_gate (
     .clk         (clk),
     .enable      (state == WALK),

@@ -76,3 +76,14 @@ power-breakdown-negative: $(POWER_OUT)/high_typ_idle/report.json $(POWER_OUT)/ce
 	if python3 scripts/power_breakdown.py --instances $(POWER_OUT)/negative/short_line.tsv --cells $(POWER_OUT)/cells.tsv \
 	  > $(POWER_OUT)/negative/short_line.log 2>&1; then echo "power_breakdown passed a line cut short"; exit 1; fi
 	grep "POWER MISS: .*short_line.tsv line 100: cannot read" $(POWER_OUT)/negative/short_line.log
+
+# Feed points of the supplies for sign-off's IR drop check: the crossings of
+# the chip's TopMetal2 straps, as the integration notes assume them, with the
+# block's TopMetal1 straps. The straps are drawn at the floorplan.
+FEED_PITCH := 200
+FEED_OFFSET := 100
+
+.PHONY: feed-points
+feed-points: $(BUILD)/floorplan.odb scripts/feed_points.tcl
+	FEED_ODB=$(BUILD)/floorplan.odb FEED_OUT=signoff/ifr_engine.feeds.toml FEED_PITCH=$(FEED_PITCH) \
+	  FEED_OFFSET=$(FEED_OFFSET) $(POWER_OPENROAD) -exit scripts/feed_points.tcl

@@ -1,5 +1,7 @@
 # Sign-off of the flat block ifr_engine
-include = "signoff/ifr_engine.limits.toml"
+# The supplies are fed where the chip's TopMetal2 straps cross the block's
+# TopMetal1 straps, as the integration notes assume (make feed-points).
+include = ["signoff/ifr_engine.limits.toml", "signoff/ifr_engine.feeds.toml"]
 design = "$design"
 # pll_div2_clk is pll_clk divided in the chip PLL and edge-aligned with it.
 related_clocks = [["pll_clk", "pll_div2_clk"]]

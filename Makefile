@@ -170,8 +170,10 @@ ci:
 SIGNOFF_CHECKS := check-floorplan check-floorplan-negative check-clock check-clock-negative \
   check-scan check-scan-negative check-rate-switch check-rate-switch-negative \
   check-rate-switch-netlist check-rate-switch-netlist-negative \
+  check-rate-switch-netlist-fast check-rate-switch-netlist-fast-negative \
   check-four-state check-four-state-negative check-four-state-netlist check-four-state-netlist-negative \
-  check-views check-views-negative
+  check-four-state-netlist-fast check-four-state-netlist-fast-negative \
+  check-decide-assertion check-decide-assertion-negative check-views check-views-negative
 
 .PHONY: signoff
 signoff:

@@ -11,7 +11,8 @@ cts: $(BUILD)/cts.odb $(REPORTS)/cts_timing.summary
 grt: $(BUILD)/grt.odb $(REPORTS)/grt_timing.summary
 	@cat $(REPORTS)/grt_overflow.txt $(REPORTS)/grt_timing.summary
 
-SCAN_INPUTS := $(BUILD)/placed.odb flow/lib/scan.tcl flow/lib/common.tcl $(FLOW_SETUP)
+SCAN_INPUTS := $(BUILD)/placed.odb flow/lib/scan.tcl flow/lib/common.tcl $(FLOW_SETUP) \
+  $(wildcard flow/$(DESIGN)/scan_enable.tcl)
 CTS_INPUTS := $(BUILD)/scan.odb flow/$(DESIGN)/clock.tcl flow/lib/common.tcl $(FLOW_SETUP) \
   $(MODES:%=constraints/%.sdc)
 GRT_INPUTS := $(BUILD)/cts.odb flow/lib/route.tcl flow/lib/common.tcl $(FLOW_SETUP) \

@@ -1,7 +1,8 @@
 # Rate switch and four-state reset checks on the routed netlist, with SDF delays
 
 .PHONY: check-rate-switch-netlist check-rate-switch-netlist-negative check-four-state-netlist \
-  check-four-state-netlist-negative
+  check-four-state-netlist-negative check-rate-switch-netlist-fast check-rate-switch-netlist-fast-negative \
+  check-four-state-netlist-fast check-four-state-netlist-fast-negative
 
 NETSIM_NETLIST ?= $(BUILD)/views/ifr_engine.v
 NETSIM_SDF ?= $(BUILD)/views/ifr_engine_slow.sdf
@@ -32,13 +33,15 @@ python3 scripts/netsim_copy.py --netlist $(1) --sdf $(2) --models $(NETSIM_CELL_
 @mv $(3)/delays.new $(3)/delays
 endef
 
-# $(call netsim_simulate,NAME,BENCH,COPY FOLDER,OUTPUT FOLDER[,PLUSARGS])
-# -Tmax takes the last value of each SDF triple, which carries the late derate
-# of the constraints. Any message of the annotation fails the run, since
-# Icarus carries on with the delays it could not place left at zero.
+# $(call netsim_simulate,NAME,BENCH,COPY FOLDER,OUTPUT FOLDER[,PLUSARGS[,min]])
+# -Tmax takes the last value of each SDF triple and -Tmin the first. OpenSTA
+# writes there the delays with the late and with the early slews, and leaves
+# out the derates of the constraints. Any message of the annotation fails the
+# run, since Icarus carries on with the delays it could not place left at
+# zero.
 define netsim_simulate
 @mkdir -p $(4)
-@iverilog -g2012 -gspecify -Tmax -o $(4)/bench.vvp -s $(1)_tb $(2) $(3)/ifr_engine.v $(NETSIM_MODELS) \
+@iverilog -g2012 -gspecify -T$(or $(6),max) -o $(4)/bench.vvp -s $(1)_tb $(2) $(3)/ifr_engine.v $(NETSIM_MODELS) \
   > $(4)/compile.log 2>&1 \
   || { tail -n 20 $(4)/compile.log; echo "CHECK FAIL $(1): bench does not compile, see $(4)/compile.log"; exit 1; }
 @echo "$(1): SDF run of $(3), log in $(4)/run.log"
@@ -50,22 +53,24 @@ define netsim_simulate
   echo "CHECK FAIL $(1): SDF annotation incomplete, see $(4)/run.log"; exit 1; fi
 endef
 
-# $(call netsim_expect_pass,NAME,OUTPUT FOLDER)
+# $(call netsim_expect_pass,NAME,OUTPUT FOLDER[,CHECK NAME])
 define netsim_expect_pass
 @if [ "$$(cat $(2)/status)" = 0 ] && grep -q '^CHECK PASS $(1)$$' $(2)/run.log; then \
-  echo "CHECK PASS $(1)_netlist"; \
+  echo "CHECK PASS $(or $(3),$(1)_netlist)"; \
 else \
-  grep -h '^CHECK FAIL $(1):' $(2)/run.log || echo "CHECK FAIL $(1)_netlist: no result, see $(2)/run.log"; exit 1; \
+  grep -h '^CHECK FAIL $(1):' $(2)/run.log || echo "CHECK FAIL $(or $(3),$(1)_netlist): no result, see $(2)/run.log"; \
+  exit 1; \
 fi
 endef
 
-# $(call netsim_expect_failure,NAME,MESSAGE,OUTPUT FOLDER)
+# $(call netsim_expect_failure,NAME,MESSAGE,OUTPUT FOLDER[,CHECK NAME])
 define netsim_expect_failure
 @grep -h '^CHECK ' $(3)/run.log || true
-@if [ "$$(cat $(3)/status)" = 0 ]; then echo "CHECK FAIL $(1)_netlist_negative: the damaged netlist passed"; exit 1; fi
+@if [ "$$(cat $(3)/status)" = 0 ]; then \
+  echo "CHECK FAIL $(or $(4),$(1)_netlist_negative): the damaged netlist passed"; exit 1; fi
 @grep -q '$(2)' $(3)/run.log \
-  || { echo "CHECK FAIL $(1)_netlist_negative: no '$(2)' in $(3)/run.log"; exit 1; }
-@echo "CHECK PASS $(1)_netlist_negative"
+  || { echo "CHECK FAIL $(or $(4),$(1)_netlist_negative): no '$(2)' in $(3)/run.log"; exit 1; }
+@echo "CHECK PASS $(or $(4),$(1)_netlist_negative)"
 endef
 
 $(NETSIM_OUT)/copy/delays: $(NETSIM_NETLIST) $(NETSIM_SDF) $(NETSIM_COPY_INPUTS)
@@ -100,3 +105,36 @@ $(NETSIM_OUT)/held_valid/delays: $(NETSIM_NETLIST) $(NETSIM_SDF) $(NETSIM_COPY_I
 check-four-state-netlist-negative: $(NETSIM_OUT)/held_valid/delays
 	$(call netsim_simulate,four_state,tests/four_state/four_state_tb.sv,$(NETSIM_OUT)/held_valid,$(NETSIM_OUT)/four_state_negative)
 	$(call netsim_expect_failure,four_state,^unknown out_valid in,$(NETSIM_OUT)/four_state_negative)
+
+# Fast corner
+# The fast runs take the first value of each triple in the fast SDF, the
+# shortest delays of the fast corner, so that they bound the slow runs from
+# the other side. The copy's probe reads the same value, so the bench's check
+# of the rate NAND delay holds for this file too.
+NETSIM_FAST_SDF ?= $(BUILD)/views/ifr_engine_fast.sdf
+
+$(NETSIM_OUT)/fast_copy/delays: $(NETSIM_NETLIST) $(NETSIM_FAST_SDF) $(NETSIM_COPY_INPUTS)
+	$(call netsim_copy,$(NETSIM_NETLIST),$(NETSIM_FAST_SDF),$(@D),--probe-value min)
+
+check-rate-switch-netlist-fast: $(NETSIM_OUT)/fast_copy/delays $(RATE_SWITCH_FRAMES)/egress.hex
+	$(call netsim_simulate,rate_switch,tests/rate_switch/rate_switch_tb.sv,$(NETSIM_OUT)/fast_copy,$(NETSIM_OUT)/rate_switch_fast,$(RATE_SWITCH_ARGS),min)
+	$(call netsim_expect_pass,rate_switch,$(NETSIM_OUT)/rate_switch_fast,rate_switch_netlist_fast)
+
+# The same damage as at the slow corner, on the fast file
+$(NETSIM_OUT)/fast_slow_nand/delays: $(NETSIM_NETLIST) $(NETSIM_FAST_SDF) $(NETSIM_COPY_INPUTS)
+	$(call netsim_copy,$(NETSIM_NETLIST),$(NETSIM_FAST_SDF),$(@D),--probe-value min --slow-rise $(RATE_NAND) 0.2)
+
+check-rate-switch-netlist-fast-negative: $(NETSIM_OUT)/fast_slow_nand/delays $(RATE_SWITCH_FRAMES)/egress.hex
+	$(call netsim_simulate,rate_switch,tests/rate_switch/rate_switch_tb.sv,$(NETSIM_OUT)/fast_slow_nand,$(NETSIM_OUT)/rate_switch_fast_negative,$(RATE_SWITCH_ARGS),min)
+	$(call netsim_expect_failure,rate_switch,^MISS .*eng_clk phase of,$(NETSIM_OUT)/rate_switch_fast_negative,rate_switch_netlist_fast_negative)
+
+check-four-state-netlist-fast: $(NETSIM_OUT)/fast_copy/delays
+	$(call netsim_simulate,four_state,tests/four_state/four_state_tb.sv,$(NETSIM_OUT)/fast_copy,$(NETSIM_OUT)/four_state_fast,,min)
+	$(call netsim_expect_pass,four_state,$(NETSIM_OUT)/four_state_fast,four_state_netlist_fast)
+
+$(NETSIM_OUT)/fast_held_valid/delays: $(NETSIM_NETLIST) $(NETSIM_FAST_SDF) $(NETSIM_COPY_INPUTS)
+	$(call netsim_copy,$(NETSIM_NETLIST),$(NETSIM_FAST_SDF),$(@D),--probe-value min --hold-flop out_valid_reg)
+
+check-four-state-netlist-fast-negative: $(NETSIM_OUT)/fast_held_valid/delays
+	$(call netsim_simulate,four_state,tests/four_state/four_state_tb.sv,$(NETSIM_OUT)/fast_held_valid,$(NETSIM_OUT)/four_state_fast_negative,,min)
+	$(call netsim_expect_failure,four_state,^unknown out_valid in,$(NETSIM_OUT)/four_state_fast_negative,four_state_netlist_fast_negative)

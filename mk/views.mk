@@ -79,16 +79,19 @@ check-views: $(VIEW_FILES)
 	VIEWS_DIR=$(VIEWS) VIEW_CHECKS=$(VIEW_CHECKS) $(OPENROAD) scripts/check_views.tcl 2>&1 | tee $(LOGS)/check_views.log
 
 # The check must fail on a copy of the views in which one delay arc of the
-# high, slow model is 10% longer, and on one whose LEF has lost a pin. Each
-# copy links the views it leaves intact.
+# high, slow model is 10% longer, on one whose LEF has lost a pin, and on one
+# whose high SDC gives scan_en 10 ns of input delay, which must show at the
+# netlist and at the model. Each copy links the views it leaves intact.
 VIEW_NEGATIVE := $(BUILD)/negative/views
 
 check-views-negative: $(VIEW_FILES)
 	@mkdir -p $(LOGS)
-	rm -rf $(VIEW_NEGATIVE) && mkdir -p $(VIEW_NEGATIVE)/slow_arc $(VIEW_NEGATIVE)/lost_pin
+	rm -rf $(VIEW_NEGATIVE) && mkdir -p $(VIEW_NEGATIVE)/slow_arc $(VIEW_NEGATIVE)/lost_pin $(VIEW_NEGATIVE)/late_scan_en
 	ln -s $(abspath $(VIEW_FILES)) $(VIEW_NEGATIVE)/slow_arc/
 	ln -s $(abspath $(VIEW_FILES)) $(VIEW_NEGATIVE)/lost_pin/
-	rm $(VIEW_NEGATIVE)/slow_arc/$(DESIGN)_high_slow.lib $(VIEW_NEGATIVE)/lost_pin/$(DESIGN).lef
+	ln -s $(abspath $(VIEW_FILES)) $(VIEW_NEGATIVE)/late_scan_en/
+	rm $(VIEW_NEGATIVE)/slow_arc/$(DESIGN)_high_slow.lib $(VIEW_NEGATIVE)/lost_pin/$(DESIGN).lef \
+	  $(VIEW_NEGATIVE)/late_scan_en/$(DESIGN)_high.sdc
 	awk '/^    pin\("/ { inside = /"out_valid"/ } inside && /cell_rise\(/ { scale = 1 } \
 	  scale && /values\(/ { line = $$0; $$0 = ""; while (match(line, /[0-9]+\.[0-9]+/)) { \
 	  $$0 = $$0 substr(line, 1, RSTART - 1) sprintf("%.5f", 1.1 * substr(line, RSTART, RLENGTH)); \
@@ -105,3 +108,11 @@ check-views-negative: $(VIEW_FILES)
 	  $(OPENROAD) scripts/check_views.tcl >> $(LOGS)/check_views_negative.log 2>&1; then \
 	  echo "check_views passed a LEF without in_valid"; exit 1; fi
 	grep "VIEWS MISS layout: $(DESIGN).lef has no pin in_valid" $(LOGS)/check_views_negative.log
+	sed '/^set_input_delay .* -max [0-9.]* $$stream_inputs$$/{p;s/-max [0-9.]* $$stream_inputs$$/-max 10.0 -add_delay [get_ports scan_en]/}' \
+	  $(VIEWS)/$(DESIGN)_high.sdc > $(VIEW_NEGATIVE)/late_scan_en/$(DESIGN)_high.sdc
+	grep -q 'add_delay .get_ports scan_en.$$' $(VIEW_NEGATIVE)/late_scan_en/$(DESIGN)_high.sdc
+	if VIEWS_DIR=$(VIEW_NEGATIVE)/late_scan_en VIEW_CHECKS=$(VIEW_NEGATIVE)/late_scan_en_checks VIEWS_ONLY=high_slow \
+	  $(OPENROAD) scripts/check_views.tcl > $(LOGS)/check_views_negative_scan_en.log 2>&1; then \
+	  echo "check_views passed a late scan_en"; exit 1; fi
+	grep "VIEWS MISS routed_high_slow: scan_en: setup slack -" $(LOGS)/check_views_negative_scan_en.log
+	grep "VIEWS MISS model_high_slow: scan_en: setup slack -" $(LOGS)/check_views_negative_scan_en.log

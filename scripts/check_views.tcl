@@ -52,7 +52,7 @@ if {![info exists ::env(VIEWS_STEP)]} {
   foreach step $steps {
     lassign $step name tool
     set ::env(VIEWS_STEP) $name
-    file delete $out/agreement_$name.txt
+    file delete $out/agreement_$name.txt $out/scan_enable_$name.txt
     set status [catch {exec $tool -no_init -no_splash -threads $threads -exit [info script] 2>@1} output]
     puts $output
     set noise [lsearch -all -inline -regexp [split $output \n] {^(\[(WARNING|ERROR)|Warning|Error)}]
@@ -75,6 +75,22 @@ if {![info exists ::env(VIEWS_STEP)]} {
   if {[llength $rows]} {
     set layout "%-5s %-6s %-24s %-8s %-8s %-10s %s"
     puts [format "\n$layout" mode corner "worst slack" routed model difference "port (routed)"]
+    foreach row $rows {
+      puts [format $layout {*}$row]
+    }
+  }
+
+  # scan_en
+  set rows {}
+  foreach step $steps {
+    set file $out/scan_enable_[lindex $step 0].txt
+    if {[file exists $file]} {
+      lappend rows [string trim [read_text $file]]
+    }
+  }
+  if {[llength $rows]} {
+    set layout "%-5s %-6s %-7s %8s %8s  %s"
+    puts [format "\n$layout" mode corner view setup hold "setup with the rate mux credit"]
     foreach row $rows {
       puts [format $layout {*}$row]
     }
@@ -153,6 +169,29 @@ proc port_slacks {port} {
     lappend slacks [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : "-"}]
   }
   return $slacks
+}
+
+# scan_en reaches every scan flip-flop through one buffer tree, which can
+# make it the input with the least slack, so its slack must be at least zero
+# in every view on its own. At the netlist the rate mux credit is left out,
+# as at the other inputs, and given for information.
+proc scan_enable_slacks {view setup hold {credited -}} {
+  global out step mode corner scan_enable_port
+  foreach check {setup hold} slack [list $setup $hold] {
+    if {$slack eq "-"} {
+      miss "$scan_enable_port has no $check path"
+    } elseif {$slack < 0} {
+      miss [format "%s: %s slack %.3f ns" $scan_enable_port $check $slack]
+    }
+  }
+  set figures {}
+  foreach slack [list $setup $hold $credited] {
+    if {$slack ne "-"} {
+      set slack [format %.3f $slack]
+    }
+    lappend figures $slack
+  }
+  write_text $out/scan_enable_$step.txt "$mode $corner $view $figures\n"
 }
 
 # The kit's library names of a corner, for the cells and for the SRAMs
@@ -388,6 +427,12 @@ if {$kind eq "routed"} {
     }
   }
   write_text $out/routed_${mode}_$corner.txt [join $lines \n]\n
+
+  set port [get_ports $scan_enable_port]
+  sta::set_crpr_enabled 1
+  lassign [port_slacks $port] credited
+  sta::set_crpr_enabled 0
+  scan_enable_slacks netlist {*}[port_slacks $port] $credited
   finish
 }
 
@@ -523,6 +568,7 @@ if {$kind eq "model"} {
       [format %+.3f [expr {$model_slack - $routed_slack}]] $port]
   }
   write_text $out/agreement_$step.txt [join $rows \n]\n
+  scan_enable_slacks model {*}[port_slacks [get_ports $scan_enable_port]]
   write_text $out/ports_${mode}_$corner.txt \
     "# port, direction, check, slack routed and from the model, model less routed (ns)\n[join $details \n]\n"
   puts "Compared $compared port slacks"

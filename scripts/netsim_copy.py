@@ -399,7 +399,12 @@ def write_sdf(sdf_path, out_path, names, group_of, senses, shells, slow_rise, pr
             merged[key] = (rise, fall)
         if probe and current == probe[0] and (probe[1], probe[2]) in merged:
             rise, fall = merged[(probe[1], probe[2])]
-            probe_delays = (longest([rise]), longest([fall]))
+            if probe[3] == "min":
+                if rise[0] == "" or fall[0] == "":
+                    fail(f"the IOPATH from {probe[1]} to {probe[2]} of {probe[0]} has no first value")
+                probe_delays = (float(rise[0]), float(fall[0]))
+            else:
+                probe_delays = (longest([rise]), longest([fall]))
 
         out.append(" (CELL")
         out.append(f"  (CELLTYPE \"{'netsim_' + celltype if celltype in shells else celltype}\")")
@@ -439,6 +444,8 @@ def main():
                         help="tie the reset of flop INSTANCE high and feed its Q back to D")
     parser.add_argument("--probe", nargs=4, metavar=("INSTANCE", "INPUT", "OUTPUT", "FILE"),
                         help="write the rise and fall delay from INPUT to OUTPUT of INSTANCE as plusargs to FILE")
+    parser.add_argument("--probe-value", choices=["min", "max"], default="max",
+                        help="the value of each triple that the simulator takes (iverilog -Tmin or -Tmax)")
     args = parser.parse_args()
 
     directions = read_directions(args.models)
@@ -455,7 +462,7 @@ def main():
         return
 
     slow_rise = (plain(args.slow_rise[0]), float(args.slow_rise[1])) if args.slow_rise else None
-    probe = (plain(args.probe[0]), args.probe[1], args.probe[2]) if args.probe else None
+    probe = (plain(args.probe[0]), args.probe[1], args.probe[2], args.probe_value) if args.probe else None
     counts, probe_delays, wires, left_out, worst = write_sdf(args.sdf, args.out_sdf, names, group_of, senses,
                                                              shells, slow_rise, probe)
     print(f"netsim_copy: {counts['cell']} cells with {counts['iopath']} IOPATH entries, "

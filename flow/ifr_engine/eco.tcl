@@ -171,7 +171,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint
         && $arrival - [lindex $previous 1] > $eco_stage_limit} {
       set iterm [sta::sta_to_db_pin $pin]
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $seen [$net getName]]} {
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && ![dict exists $seen [$net getName]]} {
         dict set seen [$net getName] 1
         set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
         lassign [$iterm getAvgXY] found x y
@@ -213,7 +213,7 @@ foreach side {driver load} {
       continue
     }
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $driven [$net getName]]} {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [dict exists $driven [$net getName]]} {
       continue
     }
     if {$side eq "driver"} {
@@ -276,12 +276,26 @@ check_placement -verbose
 global_connect
 
 # Antennas on the new wires
+# The do-not-touch nets of the scan enable tree are opened for the repair
+# alone, since OpenROAD refuses to connect a diode to them.
+set protected {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend protected $net
+  }
+}
 for {set round 1} {$round <= 2} {incr round} {
   if {![check_antennas -report_file $reports/${output}_antennas_$round.rpt]} {
     break
   }
   remove_fillers
+  foreach net $protected {
+    $net setDoNotTouch 0
+  }
   repair_antennas $antenna_cell -iterations 3 -ratio_margin 10
+  foreach net $protected {
+    $net setDoNotTouch 1
+  }
   filler_placement $filler_cells
   check_placement -verbose
   global_connect

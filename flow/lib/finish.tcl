@@ -5,6 +5,24 @@ set build $::env(BUILD_DIR)
 set reports $build/reports
 set_thread_count $route_threads
 
+# OpenROAD refuses to connect a diode to a do-not-touch net, such as those
+# of a scan enable tree built by hand, so those nets are opened for the
+# repair alone.
+proc repair_all_antennas {} {
+  global antenna_cell
+  set protected {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend protected $net
+    }
+  }
+  repair_antennas $antenna_cell -iterations 3 -ratio_margin 10
+  foreach net $protected {
+    $net setDoNotTouch 1
+  }
+}
+
 read_db $build/grt.odb
 read_timing_libraries
 set ::clock_tree_built 1
@@ -23,7 +41,7 @@ global_route -congestion_report_file $reports/finish_congestion.rpt
 elapsed "global route"
 
 # Antennas
-repair_antennas $antenna_cell -iterations 3 -ratio_margin 10
+repair_all_antennas
 check_placement -verbose
 elapsed "antenna repair"
 
@@ -46,7 +64,7 @@ for {set round 1} {$round <= 2} {incr round} {
     break
   }
   remove_fillers
-  repair_antennas $antenna_cell -iterations 3 -ratio_margin 10
+  repair_all_antennas
   filler_placement $filler_cells
   check_placement -verbose
   global_connect

@@ -231,6 +231,15 @@ close $channel
 puts [join $report \n]
 elapsed "stitching"
 
+# Scan enable
+# A design with its own scan enable step builds that net's tree here, on
+# the stitched chains, and detailed placement makes its buffers legal.
+set scan_enable_step flow/$design/scan_enable.tcl
+if {[file exists $scan_enable_step]} {
+  source $scan_enable_step
+  elapsed "scan enable"
+}
+
 # Legalize and save
 detailed_placement
 check_placement -verbose

@@ -361,13 +361,51 @@ its LEF leaves TopMetal1 free between the straps.
 The specification allows a static IR drop of 3% per rail, and the block
 takes all of it for its grid, from its TopMetal1 pins to the cells and
 macros. In a hierarchy the drops of the levels add, so the drop from the
-chip's supply to the block's pins is the top's share. The r10 sign-off run
-measured 0.114% on ``VDD`` and 0.116% on ``VSS`` with every strap held at its
-supply over its whole length. That figure holds only if the chip's
-TopMetal2 crosses every ``VDD`` and every ``VSS`` strap and connects to it
-at each crossing, closely enough that the drop along a strap between two
-feed points stays small. The pitch of the feed points must be agreed with
-the top, and the drop at that pitch is still to be measured.
+chip's supply to the block's pins is the top's share.
+
+We assume that the chip's TopMetal2 straps run east to west over the
+block, ``VDD`` and ``VSS`` alternating 100 um apart, so that each supply
+has a strap every 200 um, the first ``VDD`` strap 100 um above the die's
+lower edge and the first ``VSS`` strap 200 um above it. Each such strap
+connects to every TopMetal1 strap of its supply that it crosses. That gives
+154 feed points on ``VDD`` and 156 on ``VSS``, which sign-off takes as the
+supply sources (``signoff/ifr_engine.feeds.toml``, written by ``make
+feed-points``). On the release 1.0 database, at its workload power of
+82.8 mW, sign-off measured 0.193% (2.32 mV) of static drop at that pitch
+(run r11), against 0.114% with every strap fed over its whole length. A
+coarser pitch must be measured again, and the top must hold its own drop
+to the chip's supply within what the block leaves of the 3%.
+
+The block's power for the top's budget, from sign-off's power check on the
+routed netlist with extracted wires (run r11, release 1.0):
+
+.. list-table:: Power of release 1.0 in mW
+   :header-rows: 1
+
+   * - load
+     - HIGH, typical
+     - HIGH, slow
+     - LOW, typical
+     - LOW, slow
+   * - saturated workload (LOW: the bench's mixed traffic)
+     - 82.8
+     - 67.1
+     - 40.6
+     - 32.9
+   * - 2GFC group rate (850 MB/s of line bytes)
+     -
+     -
+     - 38.1
+     - 30.8
+   * - idle, clocks running, no frame
+     - 56.0
+     - 44.8
+     - 28.1
+     - 22.4
+
+The typical corner is 1.2 V and 25 C, the slow corner 1.08 V and 125 C.
+Leakage is under 0.1 mW at either corner, so the slow corner reads lower
+with its lower supply.
 
 Hand-off views
 ==============
@@ -553,7 +591,7 @@ What was not checked
   only bounded, as said under Read-back.
 - No router has yet reached the LEF's pins in a chip-level run.
 - The SDF views were not read back, and there is no model for SHIFT.
-- The IR drop at the agreed TopMetal2 feed pitch, as said under Power.
+- The IR drop at a TopMetal2 feed pitch other than the assumed 200 um.
 
 Figures for the top's budgets
 =============================
@@ -584,11 +622,15 @@ Figures for the top's budgets
        in HIGH, both at the slow corner (r10)
    * - static IR drop
      - at most 3% per rail, from the TopMetal1 pins
-     - 0.114% on VDD and 0.116% on VSS, fed over every TopMetal1 pin shape
-       (r10)
+     - 0.193% fed at the assumed TopMetal2 crossings (r11 on the r10
+       database); 0.114% on VDD and 0.116% on VSS fed over every TopMetal1
+       pin shape (r10)
    * - TopMetal2 feed pitch
      - to be agreed with the top
-     - not measured
+     - assumed: each supply every 200 um, east to west
+   * - power, HIGH workload and idle, typical corner
+     - no target in the specification
+     - 82.8 and 56.0 mW (r11 on the r10 database)
    * - time from reset release to ``in_ready``
      - 260 ``eng_clk`` cycles
      - 260 cycles after reset release in the four-state check, and 261

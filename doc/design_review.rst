@@ -334,3 +334,62 @@ the bench.
      - low
      - Open. Neither the bench nor the extra bench checks those bits.
      -
+
+Findings of the release 1.0 review
+==================================
+
+Release 1.0 was read once more after its sign-off, against its own
+figures. Four points were found, and release 1.1 fixes each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - case
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+   * - Q1
+     - ``scan_en`` reaches all scan flops through the tree that placement's
+       repair made, 9 to 10 levels of mostly buf_1. It had the least setup
+       slack at sign-off (+0.112 ns), and without the rate mux credit it
+       read -12 ps on the netlist with the hand-off SDC and -46 ps on the
+       HIGH slow model.
+     - medium
+     - The scan stage builds the tree from the south pin: a buf_16 at the
+       pin, heads for channel A, the corridor and the bands, then groups of
+       at most 8 loads, 6 levels in all. On release 1.0's placement it
+       takes scan_en from +0.116 to +1.450 ns at global route.
+     - ``make check-views`` (scan_en from the netlist and every model,
+       negative run with 10 ns of input delay); sign-off's slack check
+   * - Q2
+     - The fast SDF was never read back, and the rate switch on the
+       netlist ran with the slow SDF alone (shortest phase 3.617 ns
+       against 3.6).
+     - medium
+     - Fast-corner netlist runs of the rate switch and the four-state
+       check, each with a negative run. On a netlist written from release
+       1.0's final database the fast run gives 2.46 and 2.38 slow cycles
+       and 3.629 ns.
+     - ``make check-rate-switch-netlist-fast``,
+       ``check-four-state-netlist-fast``
+   * - Q3
+     - The surviving mutant in the decision unit (``parse_empty`` at
+       ``mt_release``) was judged unreachable by reading only.
+     - low
+     - A simulation assertion in ``ifr_decide`` states that a first beat
+       leaves MT only with its parse record queued. It holds in all twelve
+       bench runs, and each of the twelve stops on it when the release
+       ignores the parse queue, so every run reaches the condition. The
+       mutant check leaves assertions out, so the mutant still survives
+       there.
+     - ``make check-decide-assertion``, ``check-decide-assertion-negative``
+   * - Q4
+     - The IR drop was judged with every TopMetal1 strap fed over its whole
+       length.
+     - medium
+     - Sign-off now feeds the supplies at the crossings of an assumed
+       TopMetal2 grid, each supply every 200 um: 0.193% on release 1.0's
+       database against 0.114%.
+     - sign-off's IR check with ``signoff/ifr_engine.feeds.toml``

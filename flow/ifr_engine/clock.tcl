@@ -94,8 +94,22 @@ foreach gate $gates {
       lappend sinks $iterm
     }
   }
+  # A group whose flops need more than 8 leaves is halved again, so that no
+  # driver exceeds the fanout limit.
+  set groups {}
+  set pending [split_pins $sinks $cts_gate_group_size $group_span]
+  while {[llength $pending]} {
+    set group [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[llength [split_pins $group $cts_cluster_size $leaf_span]] > $cts_cluster_size} {
+      set half [expr {([llength $group] + 1) / 2}]
+      set pending [concat [split_pins $group $half $group_span] $pending]
+    } else {
+      lappend groups $group
+    }
+  }
   set copy $gate
-  foreach group [split_pins $sinks $cts_gate_group_size $group_span] {
+  foreach group $groups {
     if {$copy eq ""} {
       set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy$group_number"]
       foreach pin {CLK GATE SCE} {
@@ -135,6 +149,46 @@ foreach gate $gates {
   }
   odb::dbNet_destroy $gated_net
 }
+
+# Test enable of the gates
+# The copies share their gate's test enable, and scan_mode, which is under
+# case analysis in every mode, reaches no buffer from placement's repair. Its
+# pins therefore get a tree of their own from the port, at most 8 loads to a
+# driver, since sign-off counts the slew and load of constant nets too.
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
+set test_pins {}
+foreach name [instances_of sg13g2_slgcp_1] {
+  set iterm [[$block findInst $name] findITerm SCE]
+  if {[$iterm getNet] ne $scan_mode_net} {
+    fail "$name/SCE is not on scan_mode"
+  }
+  $iterm disconnect
+  lappend test_pins $iterm
+}
+set level 0
+set span $group_span
+while {[llength $test_pins] > 3} {
+  set inputs {}
+  set number 0
+  foreach group [split_pins $test_pins 8 $span] {
+    set buffer [odb::dbInst_create $block $leaf_master test_enable_buf_${level}_$number]
+    set net [odb::dbNet_create $block test_enable_${level}_$number]
+    [$buffer findITerm X] connect $net
+    foreach iterm $group {
+      $iterm connect $net
+    }
+    place_at_pins $buffer $group
+    lappend inputs [$buffer findITerm A]
+    incr number
+  }
+  set test_pins $inputs
+  set span [expr {2 * $span}]
+  incr level
+}
+foreach iterm $test_pins {
+  $iterm connect $scan_mode_net
+}
+
 global_connect
 detailed_placement
 puts "Clock gates: [llength $gates] gates of the RTL, $group_number with their copies, $leaf_count leaf buffers below them"

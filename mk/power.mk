@@ -40,6 +40,7 @@ POWER_WORKLOAD_low = test=low
 POWER_WORKLOAD_idle = +test=idle +rate=$(1)
 POWER_WORKLOAD_load = +test=load +rate=$(1) +frames=$(POWER_OUT)/frames
 power_word = $(word $(2),$(subst _, ,$(1)))
+.SECONDARY: $(POWER_RUNS:%=$(POWER_OUT)/%/report.json)
 
 $(POWER_OUT)/design.json: design.json mk/power.mk
 	@mkdir -p $(@D)

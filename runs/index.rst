@@ -136,6 +136,16 @@ beside this file.
      -
      - 918,099
      - ``r11_power_of_release_1_0.rst``
+   * - r12
+     - f6f6e20 (RTL), ca4f6b0 (flow)
+     - gated RTL to the first ECO round; sign-off's power check on it
+     - +0.061 (the round's own reading), -1.803 extracted before it
+     - 0
+     - +0.030 (the round's own reading)
+     - 0
+     - 0 (the router's check)
+     -
+     - ``r12_clock_gating_first_build.rst``
 
 The pictures in ``images/`` are written by ``flow/lib/image.tcl``
 (``make place`` for ``placed.png``, ``make image`` for ``final.png``).

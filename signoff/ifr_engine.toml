@@ -71,6 +71,11 @@ power_mode = "high"
 power_corner = "typ_1p20V_25C"
 power_workload = "test=workload"
 
+# Release 1.1's own goal: 20% under release 1.0's 82.8 mW (run r10)
+[[goal]]
+figure = "power_mw"
+max = 66.2
+
 [power]
 mode = "$power_mode"
 corner = "$power_corner"

@@ -466,22 +466,25 @@ foreach iterm $channel_pins {
 }
 set other_sinks {}
 set free_sinks {}
+set sram_sinks {}
 foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
   set net [get_full_name [get_nets -of_objects $pin]]
   if {$net ni {pll_clk pll_div2_clk} && ![string match sg13g2_*lgcp_* [get_property $cell ref_name]]} {
     lappend other_sinks $pin
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    if {![string match clkbuf_gate_* [get_full_name [get_cells -of_objects $driver]]]} {
+    if {[string match RM_* [get_property $cell ref_name]]} {
+      lappend sram_sinks $pin
+    } elseif {![string match clkbuf_gate_* [get_full_name [get_cells -of_objects $driver]]]} {
       lappend free_sinks $pin
     }
   }
 }
 
-# Free flops and SRAMs
-# The few flops without a gate (valid bits, pointers, states) and the SRAMs
-# hang on the tree's own leaves, three cells above the gated flops, so they
-# get buffers in front of them until they are clocked with the rest.
+# Free flops
+# The few flops without a gate (valid bits, pointers, states) hang on the
+# tree's own leaves, three cells above the gated flops, so they get buffers
+# in front of them until they are clocked with the rest.
 set gated_mean [mean_arrival $other_sinks]
 set level 0
 set added 1
@@ -502,7 +505,7 @@ while {$added && $level < 6} {
   }
   estimate_parasitics -placement
   sta::worst_slack_cmd max
-  puts [format "Free flops and SRAMs: %d buffers at level %d, mean clock %.3f ns, all flops %.3f ns" $added \
+  puts [format "Free flops: %d buffers at level %d, mean clock %.3f ns, all flops %.3f ns" $added \
     $level [sta::time_sta_ui [mean_arrival $free_sinks]] [sta::time_sta_ui $gated_mean]]
   incr level
 }
@@ -526,6 +529,38 @@ while {$step < 24} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
 }
+# SRAMs
+# Each SRAM is clocked $cts_sram_lead ns ahead of its own write registers,
+# which are behind a gate, so that the hold time of its data pins is met
+# with fewer delay cells. Balanced to the mean of the tree instead, the R2P
+# macros were clocked 0.45 ns after their write registers, and the SRAM data
+# pins took 851 delay cells at the tree step (661 with this lead).
+set sram_buffers 0
+foreach pin $sram_sinks {
+  set wrapper [string range [get_full_name $pin] 0 [string last .u_macro [get_full_name $pin]]]
+  set writes {}
+  foreach register $other_sinks {
+    if {[string match ${wrapper}held_* [get_full_name $register]]} {
+      lappend writes $register
+    }
+  }
+  if {![llength $writes]} {
+    fail "no write register found for [get_full_name $pin]"
+  }
+  set goal [expr {[mean_arrival $writes] - $cts_sram_lead * 1e-9}]
+  set number 0
+  while {[latest_arrival $pin] < $goal - 40e-12 && $number < 8} {
+    insert_buffer -buffer_cell $cts_leaf_buffer -load_pins [list $pin] \
+      -buffer_name clkbuf_sram_$sram_buffers -net_name clk_sram_$sram_buffers
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    incr number
+    incr sram_buffers
+  }
+  puts [format "SRAM clock %s at %.3f ns, its %d write registers at %.3f ns, %d buffers" [get_full_name $pin] \
+    [sta::time_sta_ui [latest_arrival $pin]] [llength $writes] [sta::time_sta_ui [mean_arrival $writes]] $number]
+}
+
 elapsed "channel A balance"
 
 # Propagated clocks and port budgets on the built tree

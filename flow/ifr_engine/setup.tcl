@@ -122,6 +122,10 @@ set cts_leaf_buffer sg13g2_buf_4
 set cts_cluster_size 8
 set cts_gate_group_size 64
 set cts_gate_group_span 250
+# An SRAM is clocked this far ahead of its write registers (ns), which
+# takes part of the data pins' hold time (0.38 ns at the fast corner) off
+# the delay cells.
+set cts_sram_lead 0.3
 set cts_cluster_diameter 100
 set cts_buffer_distance 200
 

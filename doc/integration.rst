@@ -407,6 +407,37 @@ The typical corner is 1.2 V and 25 C, the slow corner 1.08 V and 125 C.
 Leakage is under 0.1 mW at either corner, so the slow corner reads lower
 with its lower supply.
 
+Release 1.1, with its register clock gates, is not yet signed off. Its
+first routed database (run r12, the first ECO round) gave, by the same
+check:
+
+.. list-table:: Power of the release 1.1 work in mW (r12, not signed off)
+   :header-rows: 1
+
+   * - load
+     - HIGH, typical
+     - HIGH, slow
+     - LOW, typical
+     - LOW, slow
+   * - saturated workload (LOW: the bench's mixed traffic)
+     - 56.6
+     - 46.1
+     - 27.5
+     - 22.4
+   * - 2GFC group rate (850 MB/s of line bytes)
+     -
+     -
+     - 23.3
+     - 19.0
+   * - idle, clocks running, no frame
+     - 8.8
+     - 7.1
+     - 4.5
+     - 3.6
+
+The top should budget with the release 1.0 figures until release 1.1 is
+signed off.
+
 Hand-off views
 ==============
 

@@ -146,6 +146,17 @@ beside this file.
      - 0 (the router's check)
      -
      - ``r12_clock_gating_first_build.rst``
+   * - r13
+     - 2cf788a
+     - r12 with the test enable tree; the first ECO round stopped in its
+       incremental global route (GRT-0232)
+     - +0.059 (the round's own reading), -1.530 extracted before it
+     - 0
+     - +0.030 (the round's own reading)
+     - 0 at global route; the round's own route stopped
+     - 0 (the router's check, before the round)
+     -
+     - ``r13_test_enable_tree.rst``
 
 The pictures in ``images/`` are written by ``flow/lib/image.tcl``
 (``make place`` for ``placed.png``, ``make image`` for ``final.png``).

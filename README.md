@@ -13,11 +13,15 @@ scan, all on one layout.
 
 ![routed layout](runs/images/final.png)
 
-The design is **signed off**. Run r10, one `make signoff` from a clean
-checkout of commit 121d783, rebuilt it from the RTL to GDS and the hand-off
-views, and gave SIGNOFF PASS with every one of the project's own checks
-passing. Release 1.0 is that database (see Release 1.0 below). Each figure
-below names its run.
+Release 1.0 is **signed off**: run r10, one `make signoff` from a clean
+checkout of commit 121d783, gave SIGNOFF PASS with every one of the
+project's own checks passing (see Release 1.0 below). The main branch now
+carries the release 1.1 work, which cuts the block's power with register
+clock gating and a clock tree planned for it. That design is built to
+routing and measured for power (runs r12 and r13), but it has not yet been
+through `make signoff`, so release 1.1 is **not signed off** (see Release
+1.1 below). Each figure below names its run, and the pictures are of
+release 1.0.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -40,8 +44,14 @@ below names its run.
 | scan | 16 chains within 10% | 16 chains of 425 or 426 flops (6,802), every chain shifts on the final netlist, `scan_out` gated by `scan_mode` | r10, `make check-scan check-floorplan` |
 | DRC and LVS | clean | clean: the kit's main DRC rules and LVS (the SRAMs are black boxes, density was not checked) | r10, sign-off |
 | power | no target | 82.8 mW from the workload, typical corner | r10, sign-off |
+| power, release 1.1 goal: HIGH workload, typical corner | at most 66.2 mW (20% under 1.0) | 56.6 mW on r12's first ECO round, not signed off | r12, sign-off's power check |
+| power, release 1.1 goal: HIGH idle, typical corner | at most 28.0 mW (half of 1.0's 56.0 mW) | 8.8 mW on r12's first ECO round, not signed off | r12, sign-off's power check |
+| static IR drop at the assumed TopMetal2 feed pitch (200 um per supply) | at most 3% per rail | 0.193% on release 1.0's database | r11, sign-off |
 
 ## Status
+
+The status below is that of release 1.0. Release 1.1 keeps all of it and
+changes what its own section says.
 
 The whole design is built at full size, with all seven SRAMs, from RTL to
 GDS: synthesis with scan flops, the floorplan and power grid, placement
@@ -79,10 +89,12 @@ Points for the user of the block:
   reads revision 0.1.3 from the OpenROAD flow's platform folder. On the
   same database the flow's worst setup slack is about 0.11 ns below
   sign-off's, so the flow errs on the safe side.
-- The static IR drop was judged with both supplies fed over all of their
-  TopMetal1 pin shapes, since the pitch of the chip's TopMetal2 feed
-  points is not yet agreed. The SPEF views carry the corner's capacitance
-  scale on the kit's one, nominal, set of extraction rules.
+- Release 1.0's static IR drop was judged with both supplies fed over all
+  of their TopMetal1 pin shapes. Sign-off now feeds them at the crossings
+  of an assumed TopMetal2 grid, each supply every 200 um, and reads 0.193%
+  on release 1.0's database (run r11); the integration notes state the
+  assumption. The SPEF views carry the corner's capacitance scale on the
+  kit's one, nominal, set of extraction rules.
 - `VF_CONTEXTS` is 16, the accepted value nearest the planned size, since
   32 gave 38,525 cells (run r01). At 16 the design is 15% above the planned
   31,000 cells, and the documents give the corrected size.
@@ -105,7 +117,88 @@ which records r10, `make views` rebuilt nothing, since the database and
 every script that writes the views are unchanged since r10, and `signoff
 run signoff/ifr_engine.toml --release` on that commit and r10's build gave
 SIGNOFF PASS (30 checks passed, every recorded figure within 2% of
-`runs/signoff.csv`). Later commits change only documents. Nothing is open.
+`runs/signoff.csv`). The commits up to 50f148b change only documents.
+
+Release 1.0 stays buildable from its commit: check out 50f148b (or 121d783)
+and run `make signoff`. Run r11 did this up to the ECO rounds with `make
+eco` from a clean checkout of 50f148b, and every round read exactly r10's
+figures.
+
+## Release 1.1 (in progress, not signed off)
+
+Release 1.1 cuts the block's power without changing its function, latency,
+pin order or outline. Run r11 measured release 1.0 with sign-off's own
+power check in HIGH and LOW, at the typical and slow corners, for the
+workload, a load at the 2GFC group's rate and idle: 82.8 mW for the HIGH
+workload and 56.0 mW idle at the typical corner, 95% of idle in register
+clocks and the tree. What changed:
+
+- Register clock gating (commit f6f6e20): 88 gates (`ifr_clock_gate`, the
+  kit's `sg13g2_slgcp_1`) in front of every bank that does not load every
+  cycle, 6,657 of the 6,809 flops. The test enable is `scan_mode`, so shift
+  and capture clock every flop, and every gated register keeps its own
+  load condition, since the engine runs frames in test mode. The change
+  was read against the specification by a reviewer with no part in it
+  (design review rows P1 to P6), and the locked bench passes all twelve
+  runs with unchanged throughput and latency.
+- A clock tree planned for the gates (commits 53b29db, 2cf788a and
+  e39f067): each
+  gate is copied for every group of up to 64 of its flops, with a buf_8
+  beside the copy and a buf_4 leaf for every 8 flops, so the tree builder
+  sees about 540 copies instead of 6,800 flops and builds about 170
+  buffers above them. The free flops and SRAMs are balanced to the gated
+  flops, each SRAM is clocked 0.3 ns ahead of its own write registers, and
+  the gates' test enable gets a tree of its own.
+- The four findings of the release 1.0 review (rows Q1 to Q4): the
+  `scan_en` tree is built from its south pin, the rate switch and the
+  four-state check also run on the netlist with the fast SDF, the decision
+  unit's unreachable mutant has a simulation assertion that every bench
+  run reaches, and sign-off feeds the supplies at the crossings of an
+  assumed TopMetal2 grid.
+- `make power` runs sign-off's power check for every mode, corner and
+  load, and `scripts/power_breakdown.py` sorts its instance table by clock
+  role, bank and unit.
+
+| figure | release 1.0 | release 1.1 work | run |
+|---|---|---|---|
+| power, HIGH workload, typical (goal at most 66.2 mW) | 82.8 mW | 56.6 mW | r11, r12 |
+| power, HIGH idle, typical (goal at most 28.0 mW) | 56.0 mW | 8.8 mW | r11, r12 |
+| power, HIGH workload and idle, slow corner | 67.1 and 44.8 mW | 46.1 and 7.1 mW | r11, r12 |
+| power, LOW mixed traffic, 2GFC rate and idle, typical | 40.6, 38.1 and 28.1 mW | 27.5, 23.3 and 4.5 mW | r11, r12 |
+| power, LOW mixed traffic, 2GFC rate and idle, slow | 32.9, 30.8 and 22.4 mW | 22.4, 19.0 and 3.6 mW | r11, r12 |
+| clock tree buffers always switching | 1,540 | about 170, and 540 gate copies | r11, r12 |
+| hold delay cells | 793 | 1,218 (more, see below) | r11, r12 |
+| bench, coverage, mutants | 12 of 12, 100%, 29 of 30 and 20 of 20 | 12 of 12, 100%, 29 of 30 and 20 of 20 with the extra bench `config_stall` (28 of 30 and 19 of 20 without it) | r10, sign-off `--only` on the RTL |
+| static IR drop at the assumed TopMetal2 pitch | 0.193% | not measured | r11 |
+
+Open:
+
+- `make signoff` has not been run on the release 1.1 design, so SIGNOFF
+  PASS in high, low and shift, the latency and throughput on the
+  netlist, insertion and skew on the final database, the rate switch, the
+  scan chains, four-state, IR drop, DRC, LVS and the views are all still
+  to be shown for it. The release run (`signoff run --release`), the
+  rebuilt views and the integration notes' release 1.1 figures follow that
+  run.
+- r12's power figures come from a database whose first ECO round still
+  had 551 slew misses at the gates' test enable pins, fixed in the flow
+  afterwards; they carry no switching power, since `scan_mode` is
+  constant.
+- The database of r13, with the test enable tree, stopped in its first
+  ECO round: the incremental global route found the congestion too high
+  (GRT-0232) after 152 slow-stage buffers and repairs, where the full
+  global route had no overflow. Its diagnosis and fix are the next work,
+  ahead of the release run (run record r13).
+- Hold delay cells rose from 793 to 1,218 in r12, nearly all at the R2P
+  data pins, because the R2P macros were balanced to the tree's mean while
+  their write registers sit earlier. The clock stage now clocks each SRAM
+  0.3 ns ahead of its own write registers, which took the SRAM data pins
+  from 851 to 661 delay cells at the tree step of r13 (not yet routed).
+  The tree item's aim of fewer delay cells than 1.0 is not met yet.
+- At a release, extra benches do not count, so the mutant figure there is
+  the locked bench's 28 of 30 and 19 of 20, above the bars of 26 and 14.
+- The interface notes and the specification disagree on read data bits
+  above a field's width (design review P6).
 
 ## RTL freeze
 
@@ -142,6 +235,10 @@ Verilator 5, Icarus Verilog, KLayout with its Python module (named by
 | `make check-scan` | shift simulation through every chain of the final netlist |
 | `make check-rate-switch`, `check-rate-switch-netlist` | switch time, shortest `eng_clk` phase and frames against the model, on the RTL and on the final netlist with SDF delays |
 | `make check-four-state`, `check-four-state-netlist` | four-state simulation in which no control output may be unknown after reset |
+| `make check-rate-switch-netlist-fast`, `check-four-state-netlist-fast` | the same netlist runs with the fast-corner SDF |
+| `make check-decide-assertion` | the bench's runs with the decision unit's parse record assertion; its negative run bypasses the parse queue |
+| `make power` | sign-off's power check in HIGH and LOW, typical and slow corner, for the workload, the 2GFC rate and idle, with a breakdown by clock role, bank and unit |
+| `make feed-points` | the supply feed points of the assumed TopMetal2 grid for sign-off's IR drop check (`signoff/ifr_engine.feeds.toml`) |
 
 Each own check has a `-negative` target that must fail on a damaged input.
 A stage is redone only when the content of its inputs changes.

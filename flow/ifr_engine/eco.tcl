@@ -49,6 +49,15 @@ proc report_round {label} {
   return [lsort -unique $misses]
 }
 
+# A round stops unless the detailed router ended with no violation.
+proc require_routed {report} {
+  set count [drt::detailed_route_num_drvs]
+  if {$count != 0} {
+    fail "detailed routing left $count violations (see $report)"
+  }
+  puts "ECO: detailed routing left no violation"
+}
+
 # Design at both corners with the extracted wires
 # The wires are read ahead of the constraints, as sign-off reads them, so
 # that the port budgets count from a register chosen on the routed tree.
@@ -243,7 +252,26 @@ puts "ECO: $inserted buffers for electrical misses"
 repair_timing -setup -repair_tns 100 -setup_margin [dict get $round setup_margin] -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
 report_round repaired
+
+# Legalization moves only the new and resized cells: every other placed cell
+# is locked around it and placed again after, so that its wires, the clock
+# tree's among them, stay as routed. With all cells free (run r13) the
+# legalizer shifted neighbours of the new buffers in channel A, 2,760 nets
+# lost their wires, and the incremental global route stopped on congestion.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "ECO: [llength $locked] unchanged cells locked for legalization"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 elapsed "timing repair"
 
@@ -268,8 +296,14 @@ dict for {name net} $touched {
   }
 }
 puts "ECO: [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
+# The global router's capacities carry the layer adjustments, so a channel
+# that its full route left without overflow can read congested when a
+# round's nets are added (r13: GRT-0232 in channel A). The round goes on to
+# the detailed router, which works with the real tracks, and stops if that
+# leaves any violation.
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/${output}_congestion.rpt
 detailed_route -output_drc $reports/${output}_drc.rpt -drc_report_iter_step 10 -verbose 1
+require_routed $reports/${output}_drc.rpt
 elapsed "routing"
 filler_placement $filler_cells
 check_placement -verbose
@@ -300,6 +334,7 @@ for {set round 1} {$round <= 2} {incr round} {
   check_placement -verbose
   global_connect
   detailed_route -output_drc $reports/${output}_drc.rpt -drc_report_iter_step 10 -verbose 1
+  require_routed $reports/${output}_drc.rpt
   elapsed "antenna round $round"
 }
 check_antennas -report_file $reports/${output}_antennas.rpt

@@ -157,6 +157,7 @@ early: $(BUILD)/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.odb -j 8
 
 CI_TARGETS := bench check-rate-switch check-rate-switch-negative check-four-state check-four-state-negative \
+  check-read-zero check-read-zero-negative \
   place early check-floorplan check-floorplan-negative
 
 ci:
@@ -173,7 +174,8 @@ SIGNOFF_CHECKS := check-floorplan check-floorplan-negative check-clock check-clo
   check-rate-switch-netlist-fast check-rate-switch-netlist-fast-negative \
   check-four-state check-four-state-negative check-four-state-netlist check-four-state-netlist-negative \
   check-four-state-netlist-fast check-four-state-netlist-fast-negative \
-  check-decide-assertion check-decide-assertion-negative check-views check-views-negative
+  check-decide-assertion check-decide-assertion-negative check-read-zero check-read-zero-negative \
+  check-views check-views-negative
 
 .PHONY: signoff
 signoff:
@@ -195,4 +197,5 @@ signoff:
 -include mk/scan.mk
 -include mk/netsim.mk
 -include mk/assertions.mk
+-include mk/read_zero.mk
 -include mk/power.mk

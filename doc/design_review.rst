@@ -332,8 +332,12 @@ the bench.
      - The interface notes leave read data bits above a field's width
        undefined, while the specification says they read as zero.
      - low
-     - Open. Neither the bench nor the extra bench checks those bits.
-     -
+     - The interface notes now give zero, as the specification does, and
+       also that a raw command on tables 6 to 9 is a plain one. The RTL
+       already cleared those bits. A small bench writes every table with
+       all data bits set and reads each entry back, plain and raw.
+     - ``make check-read-zero``, and its negative run on a copy of the
+       lookup that leaves the check bits in plain R2P and P2R reads
 
 Findings of the release 1.0 review
 ==================================

@@ -408,9 +408,9 @@ nothing. A read of R2P or P2R that finds an uncorrectable error returns the
 data as decoded with status 0x04. Configuration reads are not counted in
 the ECC counters.
 
-The specification does not define raw opcodes on tables 7, 8 and 9, nor
-the value of read data bits above a field's width (except for contexts).
-A testbench should not rely on either until it does.
+For tables 6 to 9 a raw write or read is the same as a plain one. Read data
+bits above a field's width are zero in every table, as the last column
+shows for contexts.
 
 R2P entry, tables 0 to 3
 ------------------------

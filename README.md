@@ -197,8 +197,6 @@ Open:
   The tree item's aim of fewer delay cells than 1.0 is not met yet.
 - At a release, extra benches do not count, so the mutant figure there is
   the locked bench's 28 of 30 and 19 of 20, above the bars of 26 and 14.
-- The interface notes and the specification disagree on read data bits
-  above a field's width (design review P6).
 
 ## RTL freeze
 
@@ -236,6 +234,7 @@ Verilator 5, Icarus Verilog, KLayout with its Python module (named by
 | `make check-rate-switch`, `check-rate-switch-netlist` | switch time, shortest `eng_clk` phase and frames against the model, on the RTL and on the final netlist with SDF delays |
 | `make check-four-state`, `check-four-state-netlist` | four-state simulation in which no control output may be unknown after reset |
 | `make check-rate-switch-netlist-fast`, `check-four-state-netlist-fast` | the same netlist runs with the fast-corner SDF |
+| `make check-read-zero` | a configuration bench that writes every table with all data bits set and checks that reads return zero above each field; its negative run clears no bits |
 | `make check-decide-assertion` | the bench's runs with the decision unit's parse record assertion; its negative run bypasses the parse queue |
 | `make power` | sign-off's power check in HIGH and LOW, typical and slow corner, for the workload, the 2GFC rate and idle, with a breakdown by clock role, bank and unit |
 | `make feed-points` | the supply feed points of the assumed TopMetal2 grid for sign-off's IR drop check (`signoff/ifr_engine.feeds.toml`) |

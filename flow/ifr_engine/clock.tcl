@@ -355,7 +355,12 @@ proc nearest_clock_net {nets root px py} {
   return [list $best $best_distance]
 }
 
+# An SRAM more than twice the reach away gets a buffer of its own beside
+# the net's driver. Hung straight on a leaf, the 340 um wire to R2P bank 3
+# and its antenna diodes slowed the leaf's gate copies to 2.716 ns in LOW,
+# over the 2.7 ns limit (run r14).
 set sram_reach [expr {100 * [$block getDbUnitsPerMicron]}]
+set sram_feeds 0
 foreach entry $sram_pins {
   lassign $entry pin root
   lassign [center [$pin getBBox]] px py
@@ -366,8 +371,27 @@ foreach entry $sram_pins {
   if {$best eq ""} {
     fail "no net of $root has room for [[$pin getInst] getName]/A_CLK"
   }
-  $pin connect $best
-  puts [format "SRAM clock %s/A_CLK on %s, %.1f um away" [[$pin getInst] getName] [$best getName] [microns $best_distance]]
+  if {$best_distance > 2 * $sram_reach} {
+    foreach iterm [$best getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set feed [odb::dbInst_create $block $driver_master clkbuf_sram_feed_$sram_feeds]
+    [$feed findITerm A] connect $best
+    set feed_net [odb::dbNet_create $block clk_sram_feed_$sram_feeds]
+    $feed_net setSigType CLOCK
+    [$feed findITerm X] connect $feed_net
+    $feed setLocation {*}[$driver getLocation]
+    $feed setPlacementStatus PLACED
+    $pin connect $feed_net
+    incr sram_feeds
+    puts [format "SRAM clock %s/A_CLK on %s through %s, %.1f um away" [[$pin getInst] getName] [$best getName] \
+      [$feed getName] [microns $best_distance]]
+  } else {
+    $pin connect $best
+    puts [format "SRAM clock %s/A_CLK on %s, %.1f um away" [[$pin getInst] getName] [$best getName] [microns $best_distance]]
+  }
 }
 elapsed "SRAM clock pins"
 

@@ -508,7 +508,12 @@ foreach pin [all_registers -clock_pins] {
 # Free flops
 # The few flops without a gate (valid bits, pointers, states) hang on the
 # tree's own leaves, three cells above the gated flops, so they get buffers
-# in front of them until they are clocked with the rest.
+# in front of them until they are clocked with the rest. A leaf's free flops
+# can lie far apart (the SRAM wrappers' held flags and the reset
+# synchronizer shared one leaf across 500 um), so each group within the
+# cluster diameter gets a buffer of its own at its centre. With one buffer
+# for the whole leaf, that buf_4 drove 262 fF and its flops' clock slew was
+# 261 ps at the typical corner, against 150 (run r14).
 set gated_mean [mean_arrival $other_sinks]
 set level 0
 set added 1
@@ -520,12 +525,23 @@ while {$added && $level < 6} {
     dict lappend free_leaves [get_full_name [get_nets -of_objects $pin]] $pin
   }
   dict for {net pins} $free_leaves {
-    if {[mean_arrival $pins] < $gated_mean - 80e-12} {
-      insert_buffer -buffer_cell $cts_leaf_buffer -load_pins $pins -buffer_name clkbuf_free_${level}_$number \
-        -net_name clk_free_${level}_$number
-      incr added
+    set sta_pins [dict create]
+    foreach pin $pins {
+      dict set sta_pins [sta::sta_to_db_pin $pin] $pin
     }
-    incr number
+    foreach group [split_pins [dict keys $sta_pins] $cts_cluster_size $leaf_span] {
+      set group_pins [lmap iterm $group {dict get $sta_pins $iterm}]
+      if {[mean_arrival $group_pins] < $gated_mean - 80e-12} {
+        set xs [lmap iterm $group {lindex [center [[$iterm getInst] getBBox]] 0}]
+        set ys [lmap iterm $group {lindex [center [[$iterm getInst] getBBox]] 1}]
+        set x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
+        set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+        insert_buffer -buffer_cell $cts_leaf_buffer -load_pins $group_pins -location [list [microns $x] [microns $y]] \
+          -buffer_name clkbuf_free_${level}_$number -net_name clk_free_${level}_$number
+        incr added
+      }
+      incr number
+    }
   }
   estimate_parasitics -placement
   sta::worst_slack_cmd max
@@ -558,7 +574,9 @@ while {$step < 24} {
 # which are behind a gate, so that the hold time of its data pins is met
 # with fewer delay cells. Balanced to the mean of the tree instead, the R2P
 # macros were clocked 0.45 ns after their write registers, and the SRAM data
-# pins took 851 delay cells at the tree step (661 with this lead).
+# pins took 851 delay cells at the tree step (661 with this lead). The
+# buffers go beside the SRAM's clock pin, so that the long wire to it stays
+# on the tree's own driver.
 set sram_buffers 0
 foreach pin $sram_sinks {
   set wrapper [string range [get_full_name $pin] 0 [string last .u_macro [get_full_name $pin]]]
@@ -574,7 +592,8 @@ foreach pin $sram_sinks {
   set goal [expr {[mean_arrival $writes] - $cts_sram_lead * 1e-9}]
   set number 0
   while {[latest_arrival $pin] < $goal - 40e-12 && $number < 8} {
-    insert_buffer -buffer_cell $cts_leaf_buffer -load_pins [list $pin] \
+    lassign [center [[sta::sta_to_db_pin $pin] getBBox]] x y
+    insert_buffer -buffer_cell $cts_leaf_buffer -load_pins [list $pin] -location [list [microns $x] [microns $y]] \
       -buffer_name clkbuf_sram_$sram_buffers -net_name clk_sram_$sram_buffers
     estimate_parasitics -placement
     sta::worst_slack_cmd max

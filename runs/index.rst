@@ -157,6 +157,17 @@ beside this file.
      - 0 (the router's check, before the round)
      -
      - ``r13_test_enable_tree.rst``
+   * - r14
+     - 093aed1
+     - ``make signoff`` from a clean clone; SIGNOFF FAIL on the typical
+       corner's clock slew (5 pins), own clock check 16 ps over in LOW
+     - +0.244 (sign-off)
+     - 0
+     - +0.027 (sign-off, fast)
+     - 0
+     - 0 (sign-off DRC)
+     - 953,821
+     - ``r14_first_release_run.rst``
 
 The pictures in ``images/`` are written by ``flow/lib/image.tcl``
 (``make place`` for ``placed.png``, ``make image`` for ``final.png``).

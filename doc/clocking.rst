@@ -147,11 +147,15 @@ therefore copies each gate for every group of up to 64 of its flops within
 250 um, places the copy in the middle of the group, and puts a buf_8 beside
 it and a buf_4 leaf for every 8 flops within 100 um below that. Every gated
 flop then sits the same three cells below the tree, and the tree builder
-sees 538 gate copies and the few free flops instead of 6,800 sinks. It
+sees about 540 gate copies and the few free flops instead of 6,800 sinks. It
 builds about 170 buffers above them, buf_4 leaves and buf_8 branches. The
 free flops and the SRAMs hang on its own leaves, three cells above the
-gated flops, so the stage puts buf_4s in front of them, group by group,
-until their mean arrival matches the gated flops'.
+gated flops, so the stage puts buf_4s in front of them until their mean
+arrival matches the gated flops'. The builder can give one leaf free flops
+that lie 500 um apart, so each leaf's free flops are split into groups
+within 100 um, and each group gets its own chain of buffers ending at its
+centre. A single chain for such a leaf drove 262 fF at 261 ps of clock
+slew at the typical corner, against the specification's 150 ps (run r14).
 
 Channel A, between the two R2P rows, can only be reached through the
 corridor. A tree built without that knowledge feeds the channel's flops
@@ -161,8 +165,16 @@ therefore get a branch of their own, from a ``sg13g2_buf_16`` in the
 corridor at channel height. The builder hangs that buffer at one of its
 leaves, so the stage moves it to the root and delays it with buffers in
 the corridor until the channel's mean arrival matches the rest of the
-tree. The R2P clock pins hang on that branch, the other SRAM clock pins on
-the nearest register tree leaf with room under the fanout limit of 8.
+tree. Each SRAM clock pin hangs on the nearest net of its tree with room
+under the fanout limit of 8, a leaf where one lies within 100 um. The R2P
+pins often find none nearer than 330 to 350 um, and such a wire on a leaf,
+with its antenna diodes, slowed the leaf's gate copies until P2R bank 1's
+write registers were clocked at 2.716 ns in LOW (run r14). An SRAM more
+than 200 um from its net therefore gets a buf_8 of its own beside the
+net's driver. Each SRAM is then clocked about 0.3 ns ahead of its own write
+registers, with buf_4s beside its pin where it comes too early, so that
+the hold time of its data pins (0.41 ns at the fast corner) takes fewer
+delay cells.
 
 At the tree step, on estimated wires, the project's clock check reads
 2.452 to 2.862 ns with 0.410 ns of skew (release 1.0's tree database read

@@ -550,13 +550,15 @@ while {$added && $level < 6} {
   incr level
 }
 
-set target [mean_arrival $other_sinks]
+set others [mean_arrival $other_sinks]
+set target [expr {$others - $cts_channel_lead * 1e-9}]
 # A buffer in the chain adds about 0.1 ns, so all but the last are put in
 # at once and the rest one at a time.
 set step 0
 while {$step < 24} {
   set channel [mean_arrival $channel_sinks]
-  puts [format "Channel A mean clock %.3f ns, other flops %.3f ns" [sta::time_sta_ui $channel] [sta::time_sta_ui $target]]
+  puts [format "Channel A mean clock %.3f ns, other flops %.3f ns, goal %.3f ns" [sta::time_sta_ui $channel] \
+    [sta::time_sta_ui $others] [sta::time_sta_ui $target]]
   if {$channel >= $target - 60e-12} {
     break
   }

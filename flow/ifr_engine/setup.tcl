@@ -126,6 +126,11 @@ set cts_gate_group_span 250
 # takes part of the data pins' hold time (0.38 ns at the fast corner) off
 # the delay cells.
 set cts_sram_lead 0.3
+# Channel A's branch is balanced this far ahead of the rest of the tree
+# (ns), since its routed wires come out later than the estimate. With the
+# branch balanced to the mean on estimated wires, R2P bank 2's decode
+# registers were the latest sinks at 2.709 ns once routed (run r15).
+set cts_channel_lead 0.1
 set cts_cluster_diameter 100
 set cts_buffer_distance 200
 

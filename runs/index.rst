@@ -168,6 +168,17 @@ beside this file.
      - 0 (sign-off DRC)
      - 953,821
      - ``r14_first_release_run.rst``
+   * - r15
+     - 4800b71
+     - ``make signoff`` stopped in the first ECO round; own clock check
+       on the routed database 2.709 ns (HIGH), 2.724 ns (LOW)
+     - +0.018 (the first round's own reading), -1.399 extracted before it
+     - 0
+     - +0.033 (the round's own reading)
+     - 0
+     - 0 (the router's check)
+     -
+     - ``r15_clock_fixes_routed.rst``
 
 The pictures in ``images/`` are written by ``flow/lib/image.tcl``
 (``make place`` for ``placed.png``, ``make image`` for ``final.png``).

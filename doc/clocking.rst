@@ -177,10 +177,12 @@ the hold time of its data pins (0.41 ns at the fast corner) takes fewer
 delay cells.
 
 At the tree step, on estimated wires, the project's clock check reads
-2.452 to 2.862 ns with 0.410 ns of skew (release 1.0's tree database read
-2.817 ns at most). Extracted wires read about 0.3 ns less than these
-estimates in release 1.0. The flops of the rate mux and its synchronizers
-are clocked from the PLL ports through one buffer each.
+2.104 to 2.728 ns in HIGH with 0.624 ns of skew (run r16). Once routed and
+extracted, the same tree reads 2.053 to 2.613 ns in HIGH and 2.074 to
+2.634 ns in LOW with 0.560 ns of skew, within both limits. The estimate is
+late at most sinks and early in channel A, which is why the channel is
+balanced 0.1 ns ahead. The flops of the rate mux and its synchronizers are
+clocked from the PLL ports through one buffer each.
 
 Resets
 ======

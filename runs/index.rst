@@ -5,7 +5,8 @@ Runs
 Each row is one run of the flow on the full design, with the figures of
 its last stage. The RTL was frozen at commit 9627f63, with a die of
 1,924.32 by 1,285.20 um (2,473,136 um2) at 52% utilization, and r08 to
-r10 run the closure change set of commit 9237142 on the same die. Slack is at the slow corner in the high mode unless the
+r10 run the closure change set of commit 9237142 on the same die, and r12
+to r16 the gated RTL of release 1.1 on it. Slack is at the slow corner in the high mode unless the
 record says otherwise. Cell area is of the standard cells, placed (r03,
 r04) or synthesized (r01, r02). A record of each run that decided something is
 beside this file.
@@ -179,6 +180,17 @@ beside this file.
      - 0 (the router's check)
      -
      - ``r15_clock_fixes_routed.rst``
+   * - r16
+     - 26940c7
+     - release 1.1: ``make signoff`` from a clean clone, SIGNOFF PASS and
+       24 own checks; ``make power``
+     - +0.170 (sign-off, every mode and corner)
+     - 0
+     - +0.044 (sign-off, every mode and corner)
+     - 0
+     - 0 (DRC, the kit's main rules)
+     - 956,084
+     - ``r16_release_1_1_signoff.rst``
 
 The pictures in ``images/`` are written by ``flow/lib/image.tcl``
 (``make place`` for ``placed.png``, ``make image`` for ``final.png``).

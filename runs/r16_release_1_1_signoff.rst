@@ -189,3 +189,18 @@ buf_4 and 2 buf_16), against 1,540 in release 1.0, and 2,193 lie behind
 the 540 gate copies. The delay cells number 1,055 (r10: 793): 803 at the
 SRAM data pins (R2P 575, P2R 196, template 32), 160 ahead of output ports
 and 92 ahead of flops and gates.
+
+Release run
+===========
+
+``signoff run signoff/ifr_engine.toml --release`` on commit 87804a7, which
+holds this run's ``runs/signoff.csv``, with r16's build and the project's
+folder, so that the lock applies::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ifr_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its DRC left the kit's extra rules out, as at every release of over 10,000
+cells, and did not check density. The SRAMs are black boxes in DRC and
+LVS.

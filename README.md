@@ -191,6 +191,9 @@ Open:
 - At a release, extra benches do not count, so the mutant figure there is
   the locked bench's 28 of 30 and 19 of 20, above the bars of 26 and 14.
 
+Release 1.1 rebuilds from its commit: check out 26940c7 (or 87804a7,
+which records it) and run `make signoff`.
+
 ## Release 1.0
 
 Release 1.0 is the database of run r10: `make signoff` on commit 121d783

@@ -28,7 +28,7 @@ judged with the own clock check on estimated wires:
      - finding
    * - one tree below each RTL gate
      - 88
-     - 1.97 to 3.67 (helper flow, old clock stage)
+     - 1.97 to 3.67 (the clock stage before the copies)
      - banks of up to 403 flops across a band are deep and late
    * - a gate copy for every 8 flops within 60 um, as a leaf
      - 2,348

@@ -311,9 +311,7 @@ module ifr_aligner
   );
 
   always_ff @(posedge al_clk) begin
-    if (al_load) begin
-      out_beat <= built;
-    end
+    out_beat <= built;
   end
 
   // Frame control
@@ -340,8 +338,6 @@ module ifr_aligner
   // Frame parameters
   // They load while a first beat waits at MT, so the last load is the one in the
   // cycle it is taken. The previous frame, slot included, has left by then.
-  // mt_first stays the load condition behind its gate, because test_enable keeps
-  // the gate open in test mode.
   logic frame_clk;
 
   ifr_clock_gate u_frame_gate (
@@ -352,27 +348,23 @@ module ifr_aligner
   );
 
   always_ff @(posedge frame_clk) begin
-    if (mt_first) begin
-      frame_pass    <= params_pass;
-      frame_config  <= params.config_frame;
-      frame_cp      <= params.cp;
-      frame_shift   <= params_shift;
-      frame_new_ext <= new_ext_now;
-      frame_did     <= params.did;
-      frame_sid     <= params.sid;
-      frame_sof     <= mt.beat.sof;
-      frame_port    <= mt.beat.port;
-    end
+    frame_pass    <= params_pass;
+    frame_config  <= params.config_frame;
+    frame_cp      <= params.cp;
+    frame_shift   <= params_shift;
+    frame_new_ext <= new_ext_now;
+    frame_did     <= params.did;
+    frame_sid     <= params.sid;
+    frame_sof     <= mt.beat.sof;
+    frame_port    <= mt.beat.port;
   end
 
   // Listed IDs, by egress word
   for (genvar e = 0; e < MAX_LISTED; e++) begin : g_listed
     always_ff @(posedge frame_clk) begin
-      if (mt_first) begin
-        listed_valid[e] <= params.listed[e].valid;
-        listed_word[e]  <= {1'b0, params.listed[e].body_word} + {3'd0, new_ext_now, 1'b0};
-        listed_id[e]    <= params.listed[e].id;
-      end
+      listed_valid[e] <= params.listed[e].valid;
+      listed_word[e]  <= {1'b0, params.listed[e].body_word} + {3'd0, new_ext_now, 1'b0};
+      listed_id[e]    <= params.listed[e].id;
     end
   end
 

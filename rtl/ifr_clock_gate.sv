@@ -1,7 +1,6 @@
 // Engine clock gate, the test enable forces the clock on
-// The test enable is scan_mode, so the gate stays open through test mode,
-// where the engine still runs frames. A register behind a gate must therefore
-// keep its own load condition unless it loads every cycle it is clocked.
+// The test enable is scan_en, so the gate is open while the chains shift and
+// follows its enable in a capture cycle, where the scan patterns test it.
 module ifr_clock_gate (
   input  logic clk,
   input  logic enable,

@@ -169,7 +169,7 @@ module ifr_config
         held.status   <= status;
         held.has_data <= is_read;
         checked       <= opcode == OP_READ && table_number <= TABLE_P2R1;
-      end else if (read_return[k]) begin
+      end else begin
         held.data <= res_data;
         if (checked && res_uncorrectable) begin
           held.status <= STATUS_ECC_ERROR;
@@ -210,8 +210,6 @@ module ifr_config
     logic [63:0] held_data;
 
     // held write gate
-    // The gate is open throughout test mode, so the registers keep their
-    // load condition as well.
     ifr_clock_gate u_write_gate (
       .clk         (clk),
       .enable      (slot_command[k]),
@@ -220,12 +218,10 @@ module ifr_config
     );
 
     always_ff @(posedge gated_clk) begin
-      if (slot_command[k]) begin
-        held_table   <= table_number;
-        held_address <= address;
-        held_raw     <= opcode == OP_RAW_WRITE;
-        held_data    <= command_data;
-      end
+      held_table   <= table_number;
+      held_address <= address;
+      held_raw     <= opcode == OP_RAW_WRITE;
+      held_data    <= command_data;
     end
 
     assign write_table[k]   = held_table;

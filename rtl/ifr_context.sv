@@ -51,7 +51,7 @@ module ifr_context
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
         stored <= '0;
-      end else if (write && write_address == 8'(index)) begin
+      end else begin
         stored <= write_fields;
       end
     end

@@ -126,9 +126,7 @@ module ifr_crc_check
   );
 
   always_ff @(posedge state_clk) begin
-    if (pending_valid) begin
-      state <= state_next;
-    end
+    state <= state_next;
   end
 
   // Result at the end beat

@@ -114,11 +114,9 @@ module ifr_crc_gen
   );
 
   always_ff @(posedge cg_clk) begin
-    if (cg_load) begin
-      cg_beat         <= in_beat;
-      cg_contribution <= contribution;
-      cg_select       <= in_beat.first ? 5'b00000 : word_select;
-    end
+    cg_beat         <= in_beat;
+    cg_contribution <= contribution;
+    cg_select       <= in_beat.first ? 5'b00000 : word_select;
   end
 
   // State loop
@@ -144,9 +142,7 @@ module ifr_crc_gen
   );
 
   always_ff @(posedge state_clk) begin
-    if (leaving) begin
-      state <= state_next;
-    end
+    state <= state_next;
   end
 
   // CRC insert

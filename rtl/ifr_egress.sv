@@ -58,8 +58,6 @@ module ifr_egress
 
   // OUT register, bypassing an empty skid buffer
   // It is reset and loads only real beats, so the port fields are never unknown.
-  // The load condition stays behind the gate, because test_enable keeps the gate
-  // open in test mode.
   logic out_load;
   logic out_clk;
 
@@ -75,7 +73,7 @@ module ifr_egress
   always_ff @(posedge out_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_beat <= '0;
-    end else if (out_load) begin
+    end else begin
       out_beat <= skid_empty ? push_beat : skid_head;
     end
   end
@@ -108,8 +106,6 @@ module ifr_egress
   end
 
   always_ff @(posedge skid_tail_clk) begin
-    if (push) begin
-      skid_tail <= push_beat;
-    end
+    skid_tail <= push_beat;
   end
 endmodule

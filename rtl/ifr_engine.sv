@@ -39,8 +39,8 @@ module ifr_engine #(
 );
   import ifr_pkg::*;
 
-  // Scan chains and their shift enable are connected by the flow, so
-  // scan_in and scan_en stay open here.
+  // Scan chains and the flops' shift enable are connected by the flow, so
+  // scan_in stays open here and scan_en reaches only the clock gates.
   assign scan_out = '0;
 
   // clocks and reset
@@ -77,7 +77,7 @@ module ifr_engine #(
   ifr_ingress u_ingress (
     .clk         (clk),
     .rst_n       (rst_n_engine),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .enable      (init_done),
     .in_valid    (in_valid),
     .in_ready    (in_ready),
@@ -97,7 +97,7 @@ module ifr_engine #(
   ifr_crc_check u_crc_check (
     .clk          (clk),
     .rst_n        (rst_n_engine),
-    .test_enable  (scan_mode),
+    .test_enable  (scan_en),
     .beat_offered (next_valid && !next.slot),
     .beat_valid   (next_take && !next.slot),
     .beat         (next.beat),
@@ -124,7 +124,7 @@ module ifr_engine #(
   ifr_pipe u_pipe (
     .clk         (clk),
     .rst_n       (rst_n_engine),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .next_valid  (next_valid),
     .next        (next),
     .next_take   (next_take),
@@ -164,7 +164,7 @@ module ifr_engine #(
   ifr_parser u_parser (
     .clk               (clk),
     .rst_n             (rst_n_engine),
-    .test_enable       (scan_mode),
+    .test_enable       (scan_en),
     .next_valid        (next_valid),
     .next              (next),
     .next_take         (next_take),
@@ -222,7 +222,7 @@ module ifr_engine #(
   ifr_rewrite u_rewrite (
     .clk               (clk),
     .rst_n             (rst_n_engine),
-    .test_enable       (scan_mode),
+    .test_enable       (scan_en),
     .next_valid        (next_valid),
     .next              (next),
     .next_index        (next_index),
@@ -279,7 +279,7 @@ module ifr_engine #(
   ) u_config (
     .clk               (clk),
     .rst_n             (rst_n_engine),
-    .test_enable       (scan_mode),
+    .test_enable       (scan_en),
     .next_take         (next_take),
     .pa_valid          (pa_valid),
     .pa                (pa),
@@ -357,7 +357,7 @@ module ifr_engine #(
   ifr_decide u_decide (
     .clk             (clk),
     .rst_n           (rst_n_engine),
-    .test_enable     (scan_mode),
+    .test_enable     (scan_en),
     .mt_valid        (mt_valid),
     .mt              (mt),
     .mt_consume      (mt_consume),
@@ -391,7 +391,7 @@ module ifr_engine #(
   ) u_lookup (
     .clk               (clk),
     .rst_n             (rst_n_engine),
-    .test_enable       (scan_mode),
+    .test_enable       (scan_en),
     .init_done         (init_done),
     .port_vf           (port_vf),
     .lk_valid          (lk_valid),
@@ -437,7 +437,7 @@ module ifr_engine #(
   ifr_aligner u_aligner (
     .clk         (clk),
     .rst_n       (rst_n_engine),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .mt_valid    (mt_valid),
     .mt          (mt),
     .ec_valid    (ec_valid),
@@ -457,7 +457,7 @@ module ifr_engine #(
   ifr_crc_gen u_crc_gen (
     .clk         (clk),
     .rst_n       (rst_n_engine),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .in_valid    (al_valid),
     .in_beat     (al_beat),
     .in_ready    (al_ready),
@@ -469,7 +469,7 @@ module ifr_engine #(
   ifr_egress u_egress (
     .clk         (clk),
     .rst_n       (rst_n_engine),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .push_valid  (cg_valid),
     .push_beat   (cg_beat),
     .push_ready  (cg_ready),

@@ -24,8 +24,6 @@ module ifr_frame_fifo #(
   assign head  = entry[read_pointer];
 
   // Entries, one gate each
-  // The write stays the load condition, because test_enable keeps every gate
-  // open in test mode, where frames still pass.
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     logic             write;
     logic             entry_clk;
@@ -41,9 +39,7 @@ module ifr_frame_fifo #(
     );
 
     always_ff @(posedge entry_clk) begin
-      if (write) begin
-        stored <= push_data;
-      end
+      stored <= push_data;
     end
 
     assign entry[index] = stored;

@@ -148,9 +148,15 @@ module ifr_ingress
   end
 
   always_ff @(posedge skid_tail_clk) begin
-    if (skid_count != 2'd2) begin
-      skid_tail <= in_entry;
-    end
+    skid_tail <= in_entry;
+  end
+
+  // The tail's gate opens with a full IN alone, so IN must be empty while two
+  // entries wait.
+  always_ff @(posedge clk) begin
+    /* verilator lint_off SYNCASYNCNET */
+    tail_never_full : assert (rst_n !== 1'b1 || !(in_full && skid_count == 2'd2));
+    /* verilator lint_on SYNCASYNCNET */
   end
 
   // Next beat for PA

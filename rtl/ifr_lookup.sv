@@ -272,8 +272,6 @@ module ifr_lookup
 
     assign written = wr_valid && wr_table == TABLE_PORT_VF && wr_address == 8'(port);
 
-    // The gate is open throughout test mode, where frames still run, so the
-    // write condition stays on the register as well.
     ifr_clock_gate u_port_gate (
       .clk         (clk),
       .enable      (written),
@@ -284,7 +282,7 @@ module ifr_lookup
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
         stored <= '0;
-      end else if (written) begin
+      end else begin
         stored <= wr_data[11:0];
       end
     end

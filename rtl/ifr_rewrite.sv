@@ -267,8 +267,6 @@ module ifr_rewrite
   assign early_load = pa_valid && !pa.slot && pa_index == code_beat - 3'd1;
 
   // early word gate
-  // early_load stays the load condition, because test_enable keeps the gate open
-  // in test mode.
   ifr_clock_gate u_early_gate (
     .clk         (clk),
     .enable      (early_load),
@@ -277,10 +275,8 @@ module ifr_rewrite
   );
 
   always_ff @(posedge early_clk) begin
-    if (early_load) begin
-      early_id[0] <= {pa_byte[9], pa_byte[10], pa_byte[11]};
-      early_id[1] <= {pa_byte[13], pa_byte[14], pa_byte[15]};
-    end
+    early_id[0] <= {pa_byte[9], pa_byte[10], pa_byte[11]};
+    early_id[1] <= {pa_byte[13], pa_byte[14], pa_byte[15]};
   end
 
   assign in_early = state == WALK && early_payload && word_beat == code_beat - 3'd1 && !in_pa;
@@ -424,11 +420,9 @@ module ifr_rewrite
   );
 
   always_ff @(posedge egress_clk) begin
-    if (header_return) begin
-      frame_dest_vf <= res_header.dest_vf;
-      egress_domain <= res_header.egress.domain;
-      egress_area   <= res_header.egress.area;
-    end
+    frame_dest_vf <= res_header.dest_vf;
+    egress_domain <= res_header.egress.domain;
+    egress_area   <= res_header.egress.area;
   end
 
   // result queue
@@ -472,8 +466,8 @@ module ifr_rewrite
   logic                        result_clk;
 
   // listed word gate
-  // Words are only issued in WALK, and walk_issue stays the load condition,
-  // since test_enable keeps the gate open in test mode.
+  // Words are only issued in WALK, and walk_issue stays the load condition
+  // behind the gate.
   ifr_clock_gate u_word_gate (
     .clk         (clk),
     .enable      (state == WALK),

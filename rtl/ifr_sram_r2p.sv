@@ -27,8 +27,7 @@ module ifr_sram_r2p (
   end
 
   // The address and data are clocked only for a write. They are read only in
-  // the cycle after they load, so they need no load condition of their own
-  // while test mode holds the gate open. Free-running, the same registers in
+  // the cycle after they load. Free-running, the same registers in
   // every wrapper would take the same word and be merged by synthesis into one
   // set far from most of the macros.
   logic write_clk;

@@ -27,7 +27,7 @@ module ifr_template_actions
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
         stored <= {32{ACTION_CP}};
-      end else if (write && write_address[7:5] == 3'(group)) begin
+      end else begin
         stored[write_address[4:0]] <= write_action;
       end
     end

@@ -1,11 +1,12 @@
-# Scan stitching, clock tree and global route, after placement
+# Scan stitching, spare cells, clock tree and global route, after placement
 
-.PHONY: scan cts grt check-clock check-clock-negative
+.PHONY: scan spares cts grt check-clock check-clock-negative
 
 CORNERS := slow fast
 MODE_CORNERS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(mode)_$(corner)))
 
 scan: $(BUILD)/scan.odb
+spares: $(BUILD)/spares.odb
 cts: $(BUILD)/cts.odb $(REPORTS)/cts_timing.summary
 	@cat $(REPORTS)/cts_timing.summary
 grt: $(BUILD)/grt.odb $(REPORTS)/grt_timing.summary
@@ -13,7 +14,8 @@ grt: $(BUILD)/grt.odb $(REPORTS)/grt_timing.summary
 
 SCAN_INPUTS := $(BUILD)/placed.odb flow/lib/scan.tcl flow/lib/common.tcl $(FLOW_SETUP) \
   $(wildcard flow/$(DESIGN)/scan_enable.tcl)
-CTS_INPUTS := $(BUILD)/scan.odb flow/$(DESIGN)/clock.tcl flow/lib/common.tcl $(FLOW_SETUP) \
+SPARES_INPUTS := $(BUILD)/scan.odb flow/lib/spares.tcl flow/lib/common.tcl $(FLOW_SETUP)
+CTS_INPUTS := $(BUILD)/spares.odb flow/$(DESIGN)/clock.tcl flow/lib/common.tcl $(FLOW_SETUP) \
   $(MODES:%=constraints/%.sdc)
 GRT_INPUTS := $(BUILD)/cts.odb flow/lib/route.tcl flow/lib/common.tcl $(FLOW_SETUP) \
   $(MODES:%=constraints/%.sdc)
@@ -22,7 +24,10 @@ REPORT_INPUTS := flow/lib/report.tcl flow/lib/common.tcl $(FLOW_SETUP) $(MODES:%
 $(BUILD)/scan.stamp: $(BUILD)/placed.odb FORCE
 	$(call stamp,$@,$(SCAN_INPUTS))
 
-$(BUILD)/cts.stamp: $(BUILD)/scan.odb FORCE
+$(BUILD)/spares.stamp: $(BUILD)/scan.odb FORCE
+	$(call stamp,$@,$(SPARES_INPUTS))
+
+$(BUILD)/cts.stamp: $(BUILD)/spares.odb FORCE
 	$(call stamp,$@,$(CTS_INPUTS))
 
 $(BUILD)/grt.stamp: $(BUILD)/cts.odb FORCE
@@ -36,6 +41,9 @@ $(BUILD)/grt_timing.stamp: $(BUILD)/grt.odb FORCE
 
 $(BUILD)/scan.odb: $(BUILD)/scan.stamp
 	$(call run,scan,$(OPENROAD) flow/lib/scan.tcl)
+
+$(BUILD)/spares.odb: $(BUILD)/spares.stamp
+	$(call run,spares,$(OPENROAD) flow/lib/spares.tcl)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 	$(call run,cts,$(OPENROAD) flow/$(DESIGN)/clock.tcl)

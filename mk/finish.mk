@@ -59,5 +59,6 @@ PYTHON_EXE ?= python3
 $(BUILD)/final.gds: $(BUILD)/gds.stamp
 	$(call run,gds,env DESIGN=$(DESIGN) $(PYTHON_EXE) flow/lib/gds.py)
 
-$(BUILD)/final.png: $(BUILD)/final.odb flow/lib/image.tcl
+$(BUILD)/final.png: $(BUILD)/final.odb flow/lib/image.tcl flow/lib/mark_spares.py
 	$(call run,final_image,env QT_QPA_PLATFORM=offscreen STAGE=final $(OPENROAD) flow/lib/image.tcl)
+	$(PYTHON_EXE) flow/lib/mark_spares.py $@ $(BUILD)/final_spares.txt

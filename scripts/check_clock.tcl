@@ -69,12 +69,18 @@ proc arrival {pin} {
 
 # Sinks
 # Every flop outside the rate mux and its synchronizers, and every SRAM
-# clock pin, must see eng_clk. Clock gates are part of the tree. The rate mux flops run on the PLL clocks
-# ahead of the tree and are listed apart.
+# clock pin, must see eng_clk. Clock gates are part of the tree. The rate
+# mux flops run on the PLL clocks ahead of the tree and are listed apart, and
+# spare flops hold their clock pin low until a change takes one into use.
 sta::worst_slack_cmd max
 set pins {}
+set spare_flops 0
 foreach pin [all_registers -clock_pins] {
-  if {![string match sg13g2_*lgcp_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+  set cell [get_cells -of_objects $pin]
+  if {[string match spare_* [get_full_name $cell]] && [get_full_name [get_nets -of_objects $pin]] ne ""
+      && [string match spare_* [get_full_name [get_nets -of_objects $pin]]]} {
+    incr spare_flops
+  } elseif {![string match sg13g2_*lgcp_* [get_property $cell ref_name]]} {
     dict set pins [get_full_name $pin] $pin
   }
 }
@@ -129,7 +135,7 @@ puts "SRAM clock pins:"
 foreach sink [lsearch -all -inline -glob $sorted {*/A_CLK *}] {
   puts [format "  %-60s %.3f" {*}$sink]
 }
-puts "Off the tree: [llength $outside] rate mux and synchronizer flops"
+puts "Off the tree: [llength $outside] rate mux and synchronizer flops, $spare_flops spare flops on their tie cells"
 
 if {$latest > $max_insertion} {
   miss [format "insertion delay %.3f ns at %s, limit %.1f" $latest [lindex $sorted end 0] $max_insertion]

@@ -52,7 +52,7 @@ if {![info exists ::env(VIEWS_STEP)]} {
   foreach step $steps {
     lassign $step name tool
     set ::env(VIEWS_STEP) $name
-    file delete $out/agreement_$name.txt $out/scan_enable_$name.txt
+    file delete $out/agreement_$name.txt $out/scan_enable_$name.txt $out/gate_enable_$name.txt
     set status [catch {exec $tool -no_init -no_splash -threads $threads -exit [info script] 2>@1} output]
     puts $output
     set noise [lsearch -all -inline -regexp [split $output \n] {^(\[(WARNING|ERROR)|Warning|Error)}]
@@ -91,6 +91,20 @@ if {![info exists ::env(VIEWS_STEP)]} {
   if {[llength $rows]} {
     set layout "%-5s %-6s %-7s %8s %8s  %s"
     puts [format "\n$layout" mode corner view setup hold "setup with the rate mux credit"]
+    foreach row $rows {
+      puts [format $layout {*}$row]
+    }
+  }
+  set rows {}
+  foreach step $steps {
+    set file $out/gate_enable_[lindex $step 0].txt
+    if {[file exists $file]} {
+      lappend rows [string trim [read_text $file]]
+    }
+  }
+  if {[llength $rows]} {
+    set layout "%-5s %-6s %6s %8s %8s"
+    puts [format "\n$layout" mode corner gates setup hold]
     foreach row $rows {
       puts [format $layout {*}$row]
     }
@@ -192,6 +206,39 @@ proc scan_enable_slacks {view setup hold {credited -}} {
     lappend figures $slack
   }
   write_text $out/scan_enable_$step.txt "$mode $corner $view $figures\n"
+}
+
+# The clock gates take scan_en as their test enable, so its paths to them
+# are judged apart from those to the flops, in every mode and corner. Spare
+# gates hold their test enable on a tie cell and are left out.
+proc gate_enable_slacks {} {
+  global out step mode corner scan_enable_port
+  set pins {}
+  foreach pin [get_pins -hierarchical */SCE] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] eq "sg13g2_slgcp_1" && ![string match spare_* [get_full_name $cell]]} {
+      lappend pins $pin
+    }
+  }
+  if {![llength $pins]} {
+    miss "no clock gate test enable found"
+    return
+  }
+  set figures {}
+  foreach check {setup hold} side {max min} {
+    set ends [find_timing_paths -from [get_ports $scan_enable_port] -to $pins -path_delay $side -group_path_count 1]
+    if {![llength $ends]} {
+      miss "$scan_enable_port has no $check path to a clock gate"
+      lappend figures -
+      continue
+    }
+    set slack [get_property [lindex $ends 0] slack]
+    if {$slack < 0} {
+      miss [format "%s at the clock gates: %s slack %.3f ns" $scan_enable_port $check $slack]
+    }
+    lappend figures [format %.3f $slack]
+  }
+  write_text $out/gate_enable_$step.txt "$mode $corner [llength $pins] $figures\n"
 }
 
 # The kit's library names of a corner, for the cells and for the SRAMs
@@ -433,6 +480,7 @@ if {$kind eq "routed"} {
   lassign [port_slacks $port] credited
   sta::set_crpr_enabled 0
   scan_enable_slacks netlist {*}[port_slacks $port] $credited
+  gate_enable_slacks
   finish
 }
 

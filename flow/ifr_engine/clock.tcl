@@ -6,7 +6,7 @@ set reports $build/reports
 set_thread_count 4
 
 # Design at the slow and the fast corner
-read_db $build/scan.odb
+read_db $build/spares.odb
 define_corners slow fast
 read_liberty -corner slow $cell_lib
 read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -151,16 +151,15 @@ foreach gate $gates {
 }
 
 # Test enable of the gates
-# The copies share their gate's test enable, and scan_mode, which is under
-# case analysis in every mode, reaches no buffer from placement's repair. Its
-# pins therefore get a tree of their own from the port, at most 8 loads to a
-# driver, since sign-off counts the slew and load of constant nets too.
-set scan_mode_net [[$block findBTerm scan_mode] getNet]
+# The copies share their gate's test enable, scan_en, which the scan stage
+# left on the port for them. Its pins get a tree of their own from the port,
+# at most 8 loads to a driver, timed like the flops' scan enable tree.
+set scan_enable_net [[$block findBTerm $scan_enable_port] getNet]
 set test_pins {}
 foreach name [instances_of sg13g2_slgcp_1] {
   set iterm [[$block findInst $name] findITerm SCE]
-  if {[$iterm getNet] ne $scan_mode_net} {
-    fail "$name/SCE is not on scan_mode"
+  if {[$iterm getNet] ne $scan_enable_net} {
+    fail "$name/SCE is not on $scan_enable_port"
   }
   $iterm disconnect
   lappend test_pins $iterm
@@ -186,7 +185,7 @@ while {[llength $test_pins] > 3} {
   incr level
 }
 foreach iterm $test_pins {
-  $iterm connect $scan_mode_net
+  $iterm connect $scan_enable_net
 }
 
 global_connect
@@ -494,7 +493,8 @@ set sram_sinks {}
 foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
   set net [get_full_name [get_nets -of_objects $pin]]
-  if {$net ni {pll_clk pll_div2_clk} && ![string match sg13g2_*lgcp_* [get_property $cell ref_name]]} {
+  if {$net ni {pll_clk pll_div2_clk} && ![string match sg13g2_*lgcp_* [get_property $cell ref_name]]
+      && ![string match spare_* [get_full_name $cell]]} {
     lappend other_sinks $pin
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     if {[string match RM_* [get_property $cell ref_name]]} {

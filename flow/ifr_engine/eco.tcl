@@ -301,13 +301,14 @@ puts "ECO: [dict size $touched] nets routed again"
 # round's nets are added (r13: GRT-0232 in channel A). The round goes on to
 # the detailed router, which works with the real tracks, and stops if that
 # leaves any violation.
+# Fill goes back before routing, so the router sees the decap cells' Metal1.
+filler_placement $filler_cells
+check_placement -verbose
+global_connect
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/${output}_congestion.rpt
 detailed_route -output_drc $reports/${output}_drc.rpt -drc_report_iter_step 10 -verbose 1
 require_routed $reports/${output}_drc.rpt
 elapsed "routing"
-filler_placement $filler_cells
-check_placement -verbose
-global_connect
 
 # Antennas on the new wires
 # The do-not-touch nets of the scan enable tree are opened for the repair
@@ -338,6 +339,33 @@ for {set round 1} {$round <= 2} {incr round} {
   elapsed "antenna round $round"
 }
 check_antennas -report_file $reports/${output}_antennas.rpt
+
+# Fill and decap
+set fill [dict create]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    dict incr fill [$master getName]
+  }
+}
+set lines {}
+set total 0.0
+set decap 0.0
+dict for {name count} $fill {
+  set master [[ord::get_db] findMaster $name]
+  set area [expr {$count * double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  lappend lines [format "%-16s %7d %10.0f um2" $name $count $area]
+  set total [expr {$total + $area}]
+  if {[string match *decap* $name]} {
+    set decap [expr {$decap + $area}]
+  }
+}
+lappend lines [format "decap %.0f um2 of %.0f um2 of fill, %.1f%%" $decap $total [expr {100.0 * $decap / max($total, 1.0)}]]
+set channel [open $reports/${output}_fill.txt w]
+puts $channel [join $lines \n]
+close $channel
+puts [join $lines \n]
 
 # Final database
 require_supplies

@@ -20,6 +20,7 @@ if {$port eq "NULL"} {
 }
 set port_net [$port getNet]
 set loads {}
+set gate_pins {}
 set removed 0
 set nets [list $port_net]
 while {[llength $nets]} {
@@ -33,6 +34,8 @@ while {[llength $nets]} {
     if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
       lappend nets [[$inst findITerm X] getNet]
       incr removed
+    } elseif {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+      lappend gate_pins $iterm
     } else {
       lassign [$iterm getAvgXY] found x y
       if {!$found} {
@@ -59,8 +62,18 @@ while {[llength $nets]} {
 foreach load $loads {
   [lindex $load 2] disconnect
 }
+foreach iterm $gate_pins {
+  $iterm disconnect
+}
 if {[llength [$port_net getITerms]]} {
   fail "$scan_enable_port still drives [llength [$port_net getITerms]] pins"
+}
+
+# Clock gates
+# The gates' test enables go back on the port. The clock stage copies the
+# gates beside their flops and gives all copies a tree of their own.
+foreach iterm $gate_pins {
+  $iterm connect $port_net
 }
 if {![llength $loads]} {
   fail "$scan_enable_port reaches no pin"
@@ -249,9 +262,9 @@ dict for {level buffers} $levels {
   }
 }
 
-set lines [list [format "%d loads of %s: channel %d, corridor %d, north %d; %d buffers of the old tree removed" \
+set lines [list [format "%d loads of %s: channel %d, corridor %d, north %d; %d clock gates left on the port; %d buffers of the old tree removed" \
   [llength $loads] $scan_enable_port [llength [dict get $regions channel]] [llength [dict get $regions corridor]] \
-  [llength [dict get $regions north]] $removed]]
+  [llength [dict get $regions north]] [llength $gate_pins] $removed]]
 dict for {level buffers} $levels {
   set masters {}
   foreach buffer $buffers {

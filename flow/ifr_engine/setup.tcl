@@ -110,6 +110,20 @@ set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.
 set corner_cap_scale {slow 1.12 fast 0.88}
 set antenna_cell sg13g2_antennanp
 
+# Spare cells
+# A group every 190.5 by 127 um puts a spare of each kind within 150 um of
+# every cell, channel A included, whose grid row falls between the R2P rows.
+# The mix is what a change to the control logic takes: gates for a decode
+# term, a mux and an XOR for a compare, a buffer, a flop with reset and a
+# clock gate like the design's own.
+set spare_grid {10 10}
+set spare_group {
+  {flop sg13g2_dfrbp_1 gate sg13g2_slgcp_1 mux sg13g2_mux2_1 xor sg13g2_xor2_1 buf sg13g2_buf_4}
+  {inv sg13g2_inv_2 inv sg13g2_inv_2 nand2 sg13g2_nand2_2 nand2 sg13g2_nand2_2 nor2 sg13g2_nor2_2
+   aoi sg13g2_a21oi_1 oai sg13g2_o21ai_1}
+}
+set spare_tie_fanout 7
+
 # Clock tree
 # Clusters of up to 8 sinks within 100 um, each behind a buf_4, fill the
 # fanout limit better than 50 um did (623 register clusters for 750). The
@@ -136,7 +150,8 @@ set cts_buffer_distance 200
 
 # Finish
 set route_threads 8
-set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Decap cells wherever seven or four sites are free, plain fill in the rest
+set filler_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Extraction
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

@@ -124,10 +124,12 @@ proc require_supplies {} {
   }
 }
 
+# Spare cells (spare_*) are left out, so that no step takes one for a cell
+# of the design.
 proc instances_of {master} {
   set names {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $master} {
+    if {[[$inst getMaster] getName] eq $master && ![string match spare_* [$inst getName]]} {
       lappend names [$inst getName]
     }
   }

@@ -46,8 +46,8 @@ check_placement -verbose
 elapsed "antenna repair"
 
 # Fill
-# Plain filler only, since decap cells beside the rails break Metal1 rules
-# once routed. Fill goes in before routing so the router sees it.
+# Fill, decap cells among it, goes in before routing, so the router keeps
+# its Metal1 patches clear of the decap cells' Metal1.
 filler_placement $filler_cells
 check_placement -verbose
 global_connect

@@ -1,6 +1,6 @@
 # Scan stitching, spare cells, clock tree and global route, after placement
 
-.PHONY: scan spares cts grt check-clock check-clock-negative
+.PHONY: scan spares cts grt check-clock check-clock-negative spare-clock
 
 CORNERS := slow fast
 MODE_CORNERS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(mode)_$(corner)))
@@ -85,3 +85,10 @@ check-clock-negative: $(BUILD)/final.odb $(CLOCK_SPEF)
 	if CLOCK_ODB=$(BUILD)/negative/late_sram_clock.odb CLOCK_SPEF=$(CLOCK_SPEF) $(OPENROAD) scripts/check_clock.tcl \
 	  >> $(LOGS)/check_clock_negative.log 2>&1; then echo "check_clock passed a late SRAM clock"; exit 1; fi
 	grep "CLOCK MISS .*A_CLK" $(LOGS)/check_clock_negative.log
+
+# What clocking each spare flop from its nearest free leaf would cost, for the
+# clocking notes. A measurement, so it has no negative run.
+spare-clock: $(BUILD)/final.odb $(CLOCK_SPEF)
+	@mkdir -p $(REPORTS)
+	CLOCK_ODB=$(BUILD)/final.odb CLOCK_SPEF=$(CLOCK_SPEF) $(OPENROAD) scripts/spare_clock.tcl 2>&1 \
+	  | tee $(REPORTS)/spare_clock.txt

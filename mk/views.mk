@@ -81,7 +81,8 @@ check-views: $(VIEW_FILES)
 # The check must fail on a copy of the views in which one delay arc of the
 # high, slow model is 10% longer, on one whose LEF has lost a pin, and on one
 # whose high SDC gives scan_en 10 ns of input delay, which must show at the
-# netlist and at the model. Each copy links the views it leaves intact.
+# netlist, at the clock gates' test enables and at the model. Each copy links
+# the views it leaves intact.
 VIEW_NEGATIVE := $(BUILD)/negative/views
 
 check-views-negative: $(VIEW_FILES)
@@ -115,4 +116,5 @@ check-views-negative: $(VIEW_FILES)
 	  $(OPENROAD) scripts/check_views.tcl > $(LOGS)/check_views_negative_scan_en.log 2>&1; then \
 	  echo "check_views passed a late scan_en"; exit 1; fi
 	grep "VIEWS MISS routed_high_slow: scan_en: setup slack -" $(LOGS)/check_views_negative_scan_en.log
+	grep "VIEWS MISS routed_high_slow: scan_en at the clock gates: setup slack -" $(LOGS)/check_views_negative_scan_en.log
 	grep "VIEWS MISS model_high_slow: scan_en: setup slack -" $(LOGS)/check_views_negative_scan_en.log

@@ -92,11 +92,31 @@ proc read_sdc_strict {sdc} {
   }
 }
 
-# check_setup prints one line for each problem it finds.
+# check_setup prints one line for each problem it finds. Spare flops hold their clock pin on a tie cell of their group until a
+# change takes them into use, so they are the one kind of register allowed
+# without a clock. A header left with no pins below it goes too.
 proc require_constrained {mode} {
-  sta::with_output_to_variable problems {
+  sta::with_output_to_variable report {
     check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
   }
+  set lines {}
+  foreach line [split $report \n] {
+    if {[regexp {^\s+(spare_\S+)/CLK$} $line -> name]} {
+      set pin [[[ord::get_db_block] findInst $name] findITerm CLK]
+      if {[$pin getNet] ne "NULL" && [string match spare_* [[$pin getNet] getName]]} {
+        continue
+      }
+    }
+    lappend lines $line
+  }
+  set problems {}
+  foreach line $lines next [lrange $lines 1 end] {
+    if {[string match Warning:* $line] && ![string match " *" $next]} {
+      continue
+    }
+    lappend problems $line
+  }
+  set problems [join $problems \n]
   if {[string trim $problems] ne ""} {
     puts $problems
     fail "$mode: check_setup found unconstrained or badly clocked logic"

@@ -158,7 +158,7 @@ early: $(BUILD)/placed.odb
 
 CI_TARGETS := bench check-rate-switch check-rate-switch-negative check-four-state check-four-state-negative \
   check-read-zero check-read-zero-negative \
-  place early check-floorplan check-floorplan-negative
+  place early check-floorplan check-floorplan-negative spares check-spares-stage
 
 ci:
 	@for target in $(CI_TARGETS); do $(MAKE) --no-print-directory $$target || exit 1; done
@@ -175,7 +175,7 @@ SIGNOFF_CHECKS := check-floorplan check-floorplan-negative check-clock check-clo
   check-four-state check-four-state-negative check-four-state-netlist check-four-state-netlist-negative \
   check-four-state-netlist-fast check-four-state-netlist-fast-negative \
   check-decide-assertion check-decide-assertion-negative check-read-zero check-read-zero-negative \
-  check-views check-views-negative
+  check-views check-views-negative check-spares check-spares-negative
 
 .PHONY: signoff
 signoff:
@@ -199,3 +199,4 @@ signoff:
 -include mk/assertions.mk
 -include mk/read_zero.mk
 -include mk/power.mk
+-include mk/spares.mk

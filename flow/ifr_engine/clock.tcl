@@ -78,6 +78,10 @@ proc place_at_pins {inst pins} {
   $inst setPlacementStatus PLACED
 }
 
+# The copies take their test enable from the scan_en pin, whose net the scan
+# stage marked do-not-touch, so it is opened until the gates' tree is built.
+set scan_enable_net [[$block findBTerm $scan_enable_port] getNet]
+$scan_enable_net setDoNotTouch 0
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
 set driver_master [[ord::get_db] findMaster $cts_tree_buffer]
 set leaf_master [[ord::get_db] findMaster $cts_leaf_buffer]
@@ -154,7 +158,6 @@ foreach gate $gates {
 # The copies share their gate's test enable, scan_en, which the scan stage
 # left on the port for them. Its pins get a tree of their own from the port,
 # at most 8 loads to a driver, timed like the flops' scan enable tree.
-set scan_enable_net [[$block findBTerm $scan_enable_port] getNet]
 set test_pins {}
 foreach name [instances_of sg13g2_slgcp_1] {
   set iterm [[$block findInst $name] findITerm SCE]
@@ -187,6 +190,7 @@ while {[llength $test_pins] > 3} {
 foreach iterm $test_pins {
   $iterm connect $scan_enable_net
 }
+$scan_enable_net setDoNotTouch 1
 
 global_connect
 detailed_placement

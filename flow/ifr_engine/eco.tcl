@@ -362,6 +362,29 @@ dict for {name count} $fill {
   }
 }
 lappend lines [format "decap %.0f um2 of %.0f um2 of fill, %.1f%%" $decap $total [expr {100.0 * $decap / max($total, 1.0)}]]
+
+# Utilization of the core by cells (spares among them) and macros, without
+# and with the decap cells
+set cells 0.0
+set spares 0.0
+set macros 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macros [expr {$macros + $area}]
+  } elseif {[$master getType] ne "CORE_SPACER"} {
+    set cells [expr {$cells + $area}]
+    if {[string match spare_* [$inst getName]]} {
+      set spares [expr {$spares + $area}]
+    }
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+lappend lines [format "cells %.0f um2 (spares %.0f), macros %.0f um2, core %.0f um2" $cells $spares $macros $core_area]
+lappend lines [format "utilization %.2f%%, %.2f%% with the decap cells" [expr {100.0 * ($cells + $macros) / $core_area}] \
+  [expr {100.0 * ($cells + $macros + $decap) / $core_area}]]
 set channel [open $reports/${output}_fill.txt w]
 puts $channel [join $lines \n]
 close $channel

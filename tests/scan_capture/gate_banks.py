@@ -1,0 +1,181 @@
+#!/usr/bin/env python3
+"""Generates the clock-gate banks of a flat netlist as an include for the scan capture bench."""
+import re
+import sys
+from collections import defaultdict
+
+CELL = re.compile(r"^ *(\w+) +(\\\S+ |\S+) *\((.*?)\);", re.MULTILINE | re.DOTALL)
+PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
+OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
+GATE_CELL = "sg13g2_slgcp_1"
+FLOP = re.compile(r"sg13g2_sdfrbp_\d+$")
+BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate\w+)$")
+ANTENNA = re.compile(r"sg13g2_antenna\w*$")
+CHAINS = 16
+
+
+def reference(name):
+    """Instance name as a hierarchical reference under dut."""
+    name = name.strip()
+    return name + " " if name.startswith("\\") else name
+
+
+def label(name):
+    return name.strip().lstrip("\\")
+
+
+def read_netlist(path):
+    text = open(path).read()
+    body = text[text.index(");") + 2:]
+    cells = {}
+    drivers = {}
+    loads = defaultdict(list)
+    for match in CELL.finditer(body):
+        cell, name = match.group(1), match.group(2).strip()
+        pins = {pin: net.strip() for pin, net in PIN.findall(match.group(3))}
+        cells[name] = (cell, pins)
+        for pin, net in pins.items():
+            if pin in OUTPUTS:
+                drivers[net] = (name, pin)
+            else:
+                loads[net].append((name, pin))
+    return cells, drivers, loads
+
+
+# Flops behind one gate
+# The clock is followed through buffers only. Any other cell on a gated clock
+# stops the generator, because the bench would then check the wrong flops.
+def bank(gate, cells, loads):
+    flops = []
+    nets = [cells[gate][1]["GCLK"]]
+    while nets:
+        net = nets.pop()
+        for name, pin in loads[net]:
+            cell, pins = cells[name]
+            if FLOP.match(cell) and pin == "CLK":
+                flops.append(name)
+            elif BUFFER.match(cell) and pin == "A":
+                nets.append(pins["X"])
+            elif not ANTENNA.match(cell):
+                raise SystemExit(f"gate_banks: {label(gate)} clocks pin {pin} of {cell} {label(name)}")
+    return flops
+
+
+# Longest scan chain
+# Each flop's SCD is followed back through buffers to the Q of the flop
+# ahead of it, or to a scan_in port at the head of its chain.
+def longest_chain(cells, drivers):
+    ahead = {}
+    heads = 0
+    for name, (cell, pins) in cells.items():
+        if not FLOP.match(cell):
+            continue
+        net = pins["SCD"]
+        while True:
+            if re.fullmatch(r"scan_in\[\d+\]", net):
+                ahead[name] = None
+                heads += 1
+                break
+            driver = drivers.get(net)
+            if driver is None:
+                raise SystemExit(f"gate_banks: no driver for net {net} at SCD of {label(name)}")
+            source, pin = driver
+            source_cell, source_pins = cells[source]
+            if FLOP.match(source_cell) and pin == "Q":
+                ahead[name] = source
+                break
+            if not BUFFER.match(source_cell):
+                raise SystemExit(f"gate_banks: SCD of {label(name)} comes from {source_cell} {label(source)}")
+            net = source_pins["A"]
+    if heads != CHAINS:
+        raise SystemExit(f"gate_banks: {heads} chain heads at scan_in, {CHAINS} expected")
+
+    depth = {}
+    for name in ahead:
+        path = []
+        while name is not None and name not in depth:
+            path.append(name)
+            name = ahead[name]
+            if len(path) > len(ahead):
+                raise SystemExit("gate_banks: the scan links form a loop")
+        base = 0 if name is None else depth[name]
+        for position, flop in enumerate(reversed(path), 1):
+            depth[flop] = base + position
+    return max(depth.values())
+
+
+def main(netlist, target):
+    cells, drivers, loads = read_netlist(netlist)
+    # Spare gates clock nothing until a change takes one into use.
+    gates = sorted(name for name, (cell, _) in cells.items()
+                   if cell == GATE_CELL and not label(name).startswith("spare_"))
+    if not gates:
+        raise SystemExit(f"gate_banks: no {GATE_CELL} in {netlist}")
+
+    owner = {}
+    banks = []
+    for gate in gates:
+        flops = sorted(bank(gate, cells, loads))
+        if not flops:
+            raise SystemExit(f"gate_banks: {label(gate)} clocks no flop")
+        for flop in flops:
+            if flop in owner:
+                raise SystemExit(f"gate_banks: {label(flop)} behind both {label(owner[flop])} and {label(gate)}")
+            owner[flop] = gate
+        banks.append((gate, flops))
+    flops = [(flop, index) for index, (_, members) in enumerate(banks) for flop in members]
+    longest = longest_chain(cells, drivers)
+
+    # RTL gates
+    # The clock stage copies a gate as u_cell_copyN beside its own flops.
+    groups = {}
+    origin = []
+    for gate in gates:
+        rtl_name = re.sub(r"\.u_cell(_copy\d+)?$", "", label(gate))
+        origin.append(groups.setdefault(rtl_name, len(groups)))
+
+    lines = [
+        f"// Generated by tests/scan_capture/gate_banks.py from {netlist}",
+        f"localparam int GATES = {len(gates)};",
+        f"localparam int FLOPS = {len(flops)};",
+        f"localparam int RTL_GATES = {len(groups)};",
+        f"localparam int LONGEST_CHAIN = {longest};",
+        "",
+        "localparam string GATE_NAME [GATES] = '{",
+        ",\n".join(f'  "{label(gate)}"' for gate in gates),
+        "};",
+        "",
+        "localparam int GATE_ORIGIN [GATES] = '{",
+        ",\n".join(f"  {index}" for index in origin),
+        "};",
+        "",
+        "localparam string FLOP_NAME [FLOPS] = '{",
+        ",\n".join(f'  "{label(flop)}"' for flop, _ in flops),
+        "};",
+        "",
+        "localparam int FLOP_GATE [FLOPS] = '{",
+        ",\n".join(f"  {index}" for _, index in flops),
+        "};",
+        "",
+        "logic gate_enable [GATES];",
+        "logic flop_d [FLOPS];",
+        "logic flop_q [FLOPS];",
+        "logic flop_after [FLOPS];",
+        "",
+        "function automatic void sample_banks();",
+    ]
+    lines += [f"  gate_enable[{index}] = dut.{reference(gate)}.GATE;" for index, gate in enumerate(gates)]
+    for index, (flop, _) in enumerate(flops):
+        lines.append(f"  flop_d[{index}] = dut.{reference(flop)}.D;")
+        lines.append(f"  flop_q[{index}] = dut.{reference(flop)}.Q;")
+    lines += ["endfunction", "", "function automatic void sample_after();"]
+    lines += [f"  flop_after[{index}] = dut.{reference(flop)}.Q;" for index, (flop, _) in enumerate(flops)]
+    lines += ["endfunction", ""]
+    open(target, "w").write("\n".join(lines))
+    print(f"gate_banks: {len(gates)} gates ({len(groups)} in the RTL) clock {len(flops)} flops, "
+          f"longest chain {longest} flops")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1], sys.argv[2]))

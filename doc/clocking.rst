@@ -131,11 +131,23 @@ table's gate with its write. 88 gates in the RTL cover 6,657 of the 6,809
 flops. The rest are valid bits, pointers, state machines, the
 initialization counter and the flops of the clocking unit.
 
-The gate's test enable is ``scan_mode``, so in test mode every gate is open
-and shift and capture clock every flop. The engine also runs frames in
-test mode, so every gated register keeps its own load condition and a
-gate that is held open changes nothing. The SRAM write registers, which are
-read only in the cycle after a write, are the one exception.
+The gate's test enable is ``scan_en``. While the chains shift every gate is
+open, so each flop takes its neighbour's bit. In a capture cycle each gate
+follows its enable as it does in function, so the scan patterns reach the
+enable logic and the gate's latch. A bank whose enable is stuck low then
+fails to load in capture, where it would load with the gate held open.
+Because the gate follows its enable in every mode but shift, a register
+whose load condition is the gate's enable loads whenever it is clocked,
+with no hold path of its own. Release 1.1 took the test enable from
+``scan_mode``, held every gate open in test mode, and kept that hold path
+in front of every such register (about 5,500 cells of the 37,003 it
+synthesized).
+
+The scan stage leaves the gates' test enables on the ``scan_en`` pin, and
+the clock stage, once it has copied the gates, gives all 540 copies a
+buffer tree of their own from that pin, at most 8 pins to a buffer.
+``make check-views`` reports the slack of ``scan_en`` at the gates in every
+mode at both corners.
 
 Tree
 ----

@@ -219,13 +219,116 @@ The static IR drop is held to 3% per rail, measured from the TopMetal1
 pins. The top feeds those pins from its TopMetal2 crossings, and the pitch
 of those feed points is still to be agreed with the top (see the
 integration notes, section Power).
-Strap widths and pitches are set in the power grid script, and the IR-drop
-run of the routed block measures the result. That run has not been made.
+Strap widths and pitches are set in the power grid script, and sign-off's
+IR-drop check on the routed block measures the result at the feed points
+that the integration notes assume.
+
+Spare cells
+===========
+
+The block carries spare cells, so that a later change to its function can
+be made on the metal and via layers alone. They sit in groups on a regular
+grid over the standard-cell area, fixed before the clock tree and left
+alone by every later stage, repair and ECO round. The grid's points are the
+centres of 10 by 10 equal parts of the core, 190.5 um apart east to west
+and 127.0 um apart south to north. A point whose group would touch a macro
+or its halo is dropped, which leaves 76 groups of the 100. The grid falls
+well on this floorplan: its second row runs through channel A, two of its
+columns run up the corridor, and its fourth row reaches the strips beside
+the P2R macros. The farthest a cell can lie from the centre of its part is
+114.5 um, and where a point was dropped, the groups around it still reach
+every cell within 150 um (the spare check measures this on every build).
+
+.. list-table:: One spare group
+   :header-rows: 1
+   :widths: 20 22 8 50
+
+   * - kind
+     - cell
+     - count
+     - use
+   * - inverter
+     - ``sg13g2_inv_2``
+     - 2
+     - the commonest fix, a polarity or a missing term
+   * - NAND2
+     - ``sg13g2_nand2_2``
+     - 2
+     - a decode or enable term; two make an AND-OR
+   * - NOR2
+     - ``sg13g2_nor2_2``
+     - 1
+     - the same for active-low terms
+   * - AND-OR
+     - ``sg13g2_a21oi_1``
+     - 1
+     - a term added to an enable or a select, as synthesis builds them here
+   * - OR-AND
+     - ``sg13g2_o21ai_1``
+     - 1
+     - a term masked from an enable
+   * - XOR2
+     - ``sg13g2_xor2_1``
+     - 1
+     - a compare bit or an inverted condition
+   * - MUX2
+     - ``sg13g2_mux2_1``
+     - 1
+     - a select between two values, or a hold path in front of a flop
+   * - buffer
+     - ``sg13g2_buf_4``
+     - 1
+     - a long new net or a larger load
+   * - flop with reset
+     - ``sg13g2_dfrbp_1``
+     - 1
+     - a state bit or a delayed enable
+   * - clock gate
+     - ``sg13g2_slgcp_1``
+     - 1
+     - a new gated bank, with its test enable on ``scan_en`` like the
+       design's own
+   * - tie-low
+     - ``sg13g2_tielo``
+     - 4
+     - holds the group's inputs, at most 7 pins each
+   * - tie-high
+     - ``sg13g2_tiehi``
+     - 1
+     - left open, for a change that needs a constant one
+
+A group is two rows of cells, 38 um wide, with the flop, the gate, the mux,
+the XOR and the buffer in one and the small gates in the other, each row
+with its own tie cells. Every input is held by a tie-low cell of the group,
+the flop's clock, data and reset included, so the flop stays in reset.
+Outputs are left open. The flop is a plain one and on no scan chain. The
+spares take 1,292 cells and 17,650 um\ :sup:`2`, about 2.4% of the cell
+area, and the spare stage lists each group with its place in
+``build/ifr_engine/reports/spares.txt``. The layout picture in the README
+boxes each group in red.
+
+To use a spare, a change cuts the wire from the tie cell to the input it
+needs, routes its own nets to the cell's pins on Metal2 and above, and
+leaves the rest of the group tied. The spare check stops counting a cell
+once its output drives anything. How a spare flop is clocked is described
+in the clocking notes, section Spare flops.
+
+Fill
+====
+
+Fill goes in before detailed routing, so that the router keeps its Metal1
+clear of it. Every gap of seven sites or more takes ``sg13g2_decap_8``
+cells, a gap of four to six a ``sg13g2_decap_4``, and what is left
+``sg13g2_fill_2`` and ``sg13g2_fill_1``. The decap cells give the rails
+their own charge where the 88 clock gates open thousands of flops in the
+same cycle, for instance when traffic starts after idle. The ECO rounds
+take the fill out while they legalize and put it back before they route.
 
 Checks
 ======
 
 The floorplan check in CI holds the placed design to this plan:
-utilization, halos, macro overlaps, macro orientation, pin sides and
-routing layers. The first placed run adds the congestion of the corridor
-and of channel A. Neither has been run on this floorplan yet.
+utilization, halos, macro overlaps, macro orientation, pin sides, routing
+layers and the scan chains. The spare check holds the spare groups to the
+section above, on the spare stage's database in CI and on the final one in
+``make signoff``.

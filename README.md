@@ -238,16 +238,19 @@ Verilator 5, Icarus Verilog, KLayout with its Python module (named by
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of the design description, bench, coverage and mutants, the own rate-switch and four-state checks on the RTL, the flow through placement, the early sign-off on the placed database and the floorplan and scan check |
+| `make ci` | the test command: sign-off of the design description, bench, coverage and mutants, the own rate-switch, four-state and read-zero checks on the RTL, the flow through placement, the early sign-off on the placed database, the floorplan and scan check, and the spare check on the spare stage's database |
 | `make signoff` | everything below from a clean checkout, the full sign-off run with `--record` and every own check (2 h 48 min for r10, 1 h 34 min for r16) |
 | `make synth floorplan place` | synthesis with scan flops, outline, macros, pins and power grid, placement with timing in all three modes |
-| `make scan cts grt` | chain stitching, clock tree with repair at both corners, global route with repair |
-| `make route eco gds` | detailed route with antenna repair and fill, the ECO rounds of `flow/ifr_engine/eco_settings.tcl` on wires extracted as sign-off extracts them, GDS |
+| `make scan spares cts grt` | chain stitching, the spare groups, clock tree with repair at both corners, global route with repair |
+| `make route eco gds` | detailed route with antenna repair and fill (decap cells among it), the ECO rounds of `flow/ifr_engine/eco_settings.tcl` on wires extracted as sign-off extracts them, GDS |
 | `make views` | netlist, LEF, Liberty per functional mode and corner, SPEF and SDF per corner, the three stand-alone SDC files and the pin order, in `build/ifr_engine/views/` |
 | `make check-views` | the views read back as the top-level owner reads them, with port slacks from each Liberty model against the routed netlist's |
 | `make check-floorplan` | floorplan, settings and scan chain check of the placed and stitched design |
 | `make check-clock` | insertion delay and skew to every flop and SRAM clock pin on the final database, high and low modes |
 | `make check-scan` | shift simulation through every chain of the final netlist |
+| `make check-scan-capture` | capture simulation of the final netlist: with `scan_en` low, a bank holds when its gate's enable is low and loads when it is high; the negative run takes the gates' test enable from `scan_mode` |
+| `make check-spares` | every spare group with its cells, each kind's reach to the farthest logic cell (at most 150 um), ties, and the spares unchanged since the spare stage |
+| `make spare-clock` | what clocking each spare flop from its nearest free leaf of the tree would cost in insertion delay and skew |
 | `make check-rate-switch`, `check-rate-switch-netlist` | switch time, shortest `eng_clk` phase and frames against the model, on the RTL and on the final netlist with SDF delays |
 | `make check-four-state`, `check-four-state-netlist` | four-state simulation in which no control output may be unknown after reset |
 | `make check-rate-switch-netlist-fast`, `check-four-state-netlist-fast` | the same netlist runs with the fast-corner SDF |
@@ -266,7 +269,7 @@ A stage is redone only when the content of its inputs changes.
 | `rtl/` | SystemVerilog of `ifr_engine`, one module per file |
 | `model/` | the frame-level reference model used by the bench |
 | `tb/` | the self-checking top-level bench and frame builders |
-| `tests/` | benches of the own checks (rate switch, four-state, scan shift, read-zero, power) and the extra configuration bench |
+| `tests/` | benches of the own checks (rate switch, four-state, scan shift and capture, read-zero, power) and the extra configuration bench |
 | `constraints/` | SDC for the modes high, low and shift |
 | `flow/` | the Tcl flow library and the block's setup, floorplan, clock and ECO files |
 | `mk/` | make rules of the later stages and the own checks |

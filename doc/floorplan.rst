@@ -232,12 +232,18 @@ grid over the standard-cell area, fixed before the clock tree and left
 alone by every later stage, repair and ECO round. The grid's points are the
 centres of 10 by 10 equal parts of the core, 190.5 um apart east to west
 and 127.0 um apart south to north. A point whose group would touch a macro
-or its halo is dropped, which leaves 76 groups of the 100. The grid falls
-well on this floorplan: its second row runs through channel A, two of its
-columns run up the corridor, and its fourth row reaches the strips beside
-the P2R macros. The farthest a cell can lie from the centre of its part is
-114.5 um, and where a point was dropped, the groups around it still reach
-every cell within 150 um (the spare check measures this on every build).
+or its halo moves to the nearest place in its own part of the grid where
+the group fits, and is dropped where there is none. Two points move, 49 um
+each, from the R2P2 and R2P3 rows into the strips beside the P2R macros,
+and 22 are dropped, which leaves 78 groups. The grid falls well on this
+floorplan: its second row runs through channel A, two of its columns run
+up the corridor, and its fourth row reaches the strips beside the P2R
+macros. The farthest a cell can lie from the centre of its part is 114.5
+um, and where a point was dropped, the groups around it still reach every
+cell within 150 um. The spare check measures this on every build. With
+every point dropped instead of moved, a buffer of the test enable tree
+placed at the east end of the strip west of P2R0 was 160 um from the
+nearest spare inverter.
 
 .. list-table:: One spare group
    :header-rows: 1
@@ -302,8 +308,8 @@ the XOR and the buffer in one and the small gates in the other, each row
 with its own tie cells. Every input is held by a tie-low cell of the group,
 the flop's clock, data and reset included, so the flop stays in reset.
 Outputs are left open. The flop is a plain one and on no scan chain. The
-spares take 1,292 cells and 17,650 um\ :sup:`2`, about 2.4% of the cell
-area, and the spare stage lists each group with its place in
+spares take 1,326 cells and 18,115 um\ :sup:`2`, and the spare stage lists
+each group with its place in
 ``build/ifr_engine/reports/spares.txt``. The layout picture in the README
 boxes each group in red.
 

@@ -316,8 +316,8 @@ synchronizers are not on the chains.
      - held high, changed only while ``scan_clk`` is low
    * - ``scan_en``
      - held low, timed as a stream input
-     - shift enable, timed as data against ``scan_clk``, so both shift
-       and capture are timed
+     - shift enable of the flops and test enable of the clock gates, timed
+       as data against ``scan_clk``, so both shift and capture are timed
    * - ``scan_in``
      - ignored, timed as a stream input
      - chain inputs, against ``scan_clk``
@@ -331,8 +331,22 @@ synchronizers are not on the chains.
 
 The chain stitching gates each ``scan_out`` bit with ``scan_mode``, so
 with ``scan_mode`` low all 16 bits are 0, from reset on and whatever the
-chains hold. Leaving test mode always passes through reset and reruns the
+chains hold. The register clock gates are open while ``scan_en`` is high
+and follow their enables in a capture cycle, so the test patterns cover
+the gates' enables. Leaving test mode always passes through reset and reruns the
 initialization, so ``in_ready`` rises again 260 cycles later.
+
+Spare cells
+===========
+
+The block holds 76 groups of spare cells for a later change on the metal
+and via layers alone (the floorplan notes give their grid and mix). The
+netlist views list all 1,292 of them as ``spare_<group>_<kind>_<n>``, each
+input on a tie cell of its group and each output open, and the LEF's
+obstructions cover them with the rest of the block. A chip-level netlist
+tool must keep them, although nothing reads their outputs. The spare flops
+hold their clock pin on a tie cell, so a timer at the top lists them as
+registers without a clock, which is expected.
 
 Power
 =====

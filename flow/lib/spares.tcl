@@ -14,7 +14,8 @@ set row [expr {round($row_height * $dbu)}]
 
 # Keep-outs
 # A group must lie clear of every macro and its halo. A grid point whose
-# group would not is dropped, and the groups around it cover its cells.
+# group would not moves to the nearest place in its own part of the grid
+# where the group fits, and is dropped where there is none.
 set halo [expr {round($macro_halo * $dbu)}]
 set keepouts {}
 foreach inst [$block getInsts] {
@@ -93,6 +94,7 @@ set pitch_x [expr {double([$core dx]) / $columns}]
 set pitch_y [expr {double([$core dy]) / $rows}]
 set groups {}
 set dropped {}
+set moved {}
 for {set j 0} {$j < $rows} {incr j} {
   for {set i 0} {$i < $columns} {incr i} {
     set x [expr {[$core xMin] + ($i + 0.5) * $pitch_x}]
@@ -100,8 +102,27 @@ for {set j 0} {$j < $rows} {incr j} {
     set left [expr {[$core xMin] + round(($x - $width / 2.0 - [$core xMin]) / $site) * $site}]
     set bottom [expr {[$core yMin] + round(($y - $height / 2.0 - [$core yMin]) / $row) * $row}]
     if {![clear $left $bottom [expr {$left + $width}] [expr {$bottom + $height}]]} {
-      lappend dropped [format "(%.0f, %.0f)" [microns $x] [microns $y]]
-      continue
+      set part_left [expr {[$core xMin] + $i * $pitch_x}]
+      set part_bottom [expr {[$core yMin] + $j * $pitch_y}]
+      set best ""
+      for {set try_bottom [expr {[$core yMin] + int(ceil(($part_bottom - [$core yMin]) / $row)) * $row}]} \
+          {$try_bottom + $height <= $part_bottom + $pitch_y} {incr try_bottom $row} {
+        for {set try_left [expr {[$core xMin] + int(ceil(($part_left - [$core xMin]) / $site)) * $site}]} \
+            {$try_left + $width <= $part_left + $pitch_x} {incr try_left [expr {10 * $site}]} {
+          if {[clear $try_left $try_bottom [expr {$try_left + $width}] [expr {$try_bottom + $height}]]} {
+            set distance [expr {hypot($try_left + $width / 2.0 - $x, $try_bottom + $height / 2.0 - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+              set best [list $distance $try_left $try_bottom]
+            }
+          }
+        }
+      }
+      if {$best eq ""} {
+        lappend dropped [format "(%.0f, %.0f)" [microns $x] [microns $y]]
+        continue
+      }
+      lassign $best distance left bottom
+      lappend moved [format "(%.0f, %.0f) by %.0f um" [microns $x] [microns $y] [microns $distance]]
     }
 
     set group [format g%02d [llength $groups]]
@@ -142,7 +163,8 @@ for {set j 0} {$j < $rows} {incr j} {
     lappend groups [list $group [microns $left] [microns $bottom]]
   }
 }
-puts "Spares: [llength $groups] groups of [llength [concat {*}$layout]] cells, [llength $dropped] grid points dropped on macros"
+puts "Spares: [llength $groups] groups of [llength [concat {*}$layout]] cells, [llength $moved] grid points moved off\
+  the macros ([join $moved {, }]), [llength $dropped] dropped"
 
 # Legalization round the groups
 detailed_placement
@@ -176,6 +198,7 @@ puts $channel [format "%d groups, %d cells, %.0f um2; grid %d x %d at %.1f x %.1
 foreach group $groups {
   puts $channel [format "%s at (%.2f, %.2f) um" {*}[lrange $group 0 2]]
 }
+puts $channel "grid points moved off the macros: [join $moved {, }]"
 puts $channel "grid points dropped on macros: [join $dropped {, }]"
 close $channel
 elapsed "spare cells"

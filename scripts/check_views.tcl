@@ -435,11 +435,32 @@ if {$kind eq "routed"} {
 
   # Constraints
   # check_setup lists every endpoint without a check, every register
-  # without a clock, loops and bad generated clocks, one line each.
-  sta::with_output_to_variable problems {
+  # without a clock, loops and bad generated clocks, one line each. Spare
+  # flops hold their clock pin on a tie cell of their group, so those are
+  # the one kind of register allowed without a clock, and a header left
+  # with no pins below it goes too.
+  sta::with_output_to_variable report {
     check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
   }
-  if {[string trim $problems] ne ""} {
+  set lines {}
+  foreach line [split $report \n] {
+    if {[regexp {^\s+(spare_\S+/CLK)$} $line -> name]} {
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+      if {$net ni {"" NULL} && [string match spare_* [get_full_name $net]]} {
+        continue
+      }
+    }
+    lappend lines $line
+  }
+  set problems {}
+  foreach line $lines next [lrange $lines 1 end] {
+    if {[string match Warning:* $line] && ![string match " *" $next]} {
+      continue
+    }
+    lappend problems $line
+  }
+  set problems [string trim [join $problems \n]]
+  if {$problems ne ""} {
     puts $problems
     miss "check_setup found unconstrained or badly clocked logic"
   }

@@ -41,7 +41,10 @@ proc arrival {pin} {
   set paths [$vertex path_iterator rise max]
   while {[$paths has_next]} {
     set path [$paths next]
-    if {[get_name [$path clock]] eq "eng_clk" && ($latest eq "" || [$path arrival] > $latest)} {
+    if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop} [$path tag] -> clock]} {
+      continue
+    }
+    if {$clock eq "eng_clk" && ($latest eq "" || [$path arrival] > $latest)} {
       set latest [$path arrival]
     }
   }
@@ -68,8 +71,11 @@ proc center {inst} {
 
 # Sinks and leaves
 # A free leaf is a clock net driven by a buffer of the tree, not of a gate
-# copy, with flops on it and room under the fanout limit of 8.
+# copy, with flops or gate copies on it and room under the fanout limit of
+# 8. A spare on a leaf of gate copies is clocked two buffers earlier than
+# the flops.
 set sinks {}
+set gate_pins {}
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -87,6 +93,9 @@ foreach net [$block getNets] {
       if {[[$iterm getMTerm] getName] in {CLK A_CLK} && ![string match *lgcp* [$master getName]]} {
         lappend flops $iterm
         lappend sinks $iterm
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$master getName] eq "sg13g2_slgcp_1"} {
+        lappend flops $iterm
+        lappend gate_pins $iterm
       }
     }
   }
@@ -97,43 +106,45 @@ foreach net [$block getNets] {
 }
 set base [arrivals $sinks]
 set base_of [dict create]
-foreach iterm $sinks time $base {
+foreach iterm [concat $sinks $gate_pins] time [concat $base [arrivals $gate_pins]] {
   dict set base_of $iterm $time
 }
 set known [lsearch -all -inline -not -exact $base ""]
+
+# Leaves of the rate mux flops run on the PLL clocks, off the engine tree.
+set leaves [lmap leaf $leaves {
+  set engine 1
+  foreach iterm [lindex $leaf 2] {
+    if {[dict get $base_of $iterm] eq ""} {
+      set engine 0
+    }
+  }
+  expr {$engine ? $leaf : [continue]}
+}]
 set base_low [tcl::mathfunc::min {*}$known]
 set base_high [tcl::mathfunc::max {*}$known]
 puts [format "SPARE CLOCK %s: %d sinks at %.3f to %.3f ns (skew %.3f), %d free leaves with room" $mode \
   [llength $known] $base_low $base_high [expr {$base_high - $base_low}] [llength $leaves]]
 
-# Each spare flop in turn
+# Each spare flop in turn, on the nearest leaf of each class
 # The leaf is first timed on its estimated wires without the spare, then
 # with it, so the cost compares like with like. The flop then goes back on
-# its tie cell.
-set rows {}
-set worst_cost 0.0
-set worst_high $base_high
-set worst_skew [expr {$base_high - $base_low}]
-foreach inst [lsort -dictionary [lmap inst [$block getInsts] {
-    expr {[string match spare_*_flop_* [$inst getName]] ? $inst : [continue]}}]] {
-  $inst setDoNotTouch 0
-  set clock_pin [$inst findITerm CLK]
-  set tie [$clock_pin getNet]
-  $tie setDoNotTouch 0
-  lassign [center $inst] x y
-  set best ""
-  foreach leaf $leaves {
-    lassign [center [lindex $leaf 1]] lx ly
-    set distance [expr {hypot($lx - $x, $ly - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance {*}$leaf]
+# its tie cell. A leaf of flops has at least one flop on it, a leaf of
+# gates only gate copies.
+proc leaf_class {leaf} {
+  foreach iterm [lindex $leaf 2] {
+    if {$iterm ni $::gate_pins} {
+      return flops
     }
   }
-  if {$best eq ""} {
-    fail_mode "no free leaf for [$inst getName]"
-  }
-  lassign $best distance net driver flops
+  return gates
+}
 
+proc measure {inst leaf distance} {
+  global base_of base_high base_low gate_pins block
+  lassign $leaf net driver flops
+  set clock_pin [$inst findITerm CLK]
+  set tie [$clock_pin getNet]
   set first [lindex $flops 0]
   $first disconnect
   $first connect $net
@@ -145,9 +156,9 @@ foreach inst [lsort -dictionary [lmap inst [$block getInsts] {
   $clock_pin connect $tie
 
   # Insertion and skew of the whole tree
-  # The leaf's flops keep their extracted arrivals moved by the cost, and
-  # the spare is placed against them by the same difference between the
-  # extracted and estimated wires.
+  # The leaf's flops keep their extracted arrivals moved by the cost, the
+  # flops below a gate copy move with it, and the spare is placed against
+  # them by the same difference between the extracted and estimated wires.
   set cost 0.0
   set offset 0.0
   set high $base_high
@@ -157,17 +168,55 @@ foreach inst [lsort -dictionary [lmap inst [$block getInsts] {
     }
     set cost [expr {max($cost, $new - $old)}]
     set offset [expr {$offset + [dict get $base_of $iterm] - $old}]
-    set high [expr {max($high, [dict get $base_of $iterm] + $new - $old)}]
+    if {$iterm in $gate_pins} {
+      set high [expr {max($high, $base_high + $new - $old)}]
+    } else {
+      set high [expr {max($high, [dict get $base_of $iterm] + $new - $old)}]
+    }
   }
   set spare_time [expr {[lindex $after end] + $offset / [llength $flops]}]
   set high [expr {max($high, $spare_time)}]
   set low [expr {min($base_low, $spare_time)}]
-  set worst_cost [expr {max($worst_cost, $cost)}]
-  set worst_high [expr {max($worst_high, $high)}]
-  set worst_skew [expr {max($worst_skew, $high - $low)}]
-  lappend rows [format "  %-22s %-26s %6.1f um %d flops  spare %.3f ns  leaf +%.0f ps" [$inst getName] \
-    [$driver getName] [expr {$distance / [$block getDbUnitsPerMicron]}] [llength $flops] $spare_time [expr {$cost * 1000}]]
+  set row [format "  %-22s %-5s %-30s %6.1f um  spare %.3f ns  leaf +%.0f ps" [$inst getName] [leaf_class $leaf] \
+    [$driver getName] [expr {$distance / [$block getDbUnitsPerMicron]}] $spare_time [expr {$cost * 1000}]]
+  return [list $cost $high [expr {$high - $low}] $distance $row]
 }
-puts [join $rows \n]
-puts [format "SPARE CLOCK %s: %d spare flops, largest cost at a leaf %.0f ps, insertion at most %.3f ns, skew at most %.3f ns" \
-  $mode [llength $rows] [expr {$worst_cost * 1000}] $worst_high $worst_skew]
+
+set spares [lsort -dictionary [lmap inst [$block getInsts] {
+  expr {[string match spare_*_flop_* [$inst getName]] ? $inst : [continue]}}]]
+foreach class {flops gates} {
+  set rows {}
+  set worst_cost 0.0
+  set worst_high $base_high
+  set worst_skew [expr {$base_high - $base_low}]
+  set farthest 0.0
+  foreach inst $spares {
+    $inst setDoNotTouch 0
+    [[$inst findITerm CLK] getNet] setDoNotTouch 0
+    lassign [center $inst] x y
+    set best ""
+    foreach leaf $leaves {
+      if {[leaf_class $leaf] ne $class} {
+        continue
+      }
+      lassign [center [lindex $leaf 1]] lx ly
+      set distance [expr {hypot($lx - $x, $ly - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $leaf]
+      }
+    }
+    if {$best eq ""} {
+      fail_mode "no leaf of $class for [$inst getName]"
+    }
+    lassign [measure $inst [lindex $best 1] [lindex $best 0]] cost high skew distance row
+    set worst_cost [expr {max($worst_cost, $cost)}]
+    set worst_high [expr {max($worst_high, $high)}]
+    set worst_skew [expr {max($worst_skew, $skew)}]
+    set farthest [expr {max($farthest, $distance)}]
+    lappend rows $row
+  }
+  puts [join $rows \n]
+  puts [format "SPARE CLOCK %s, nearest leaf of %s: %d spare flops, leaf up to %.0f um away, largest cost at a leaf %.0f ps, insertion at most %.3f ns, skew at most %.3f ns" \
+    $mode $class [llength $rows] [expr {$farthest / [$block getDbUnitsPerMicron]}] [expr {$worst_cost * 1000}] \
+    $worst_high $worst_skew]
+}

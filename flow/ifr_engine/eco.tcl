@@ -121,6 +121,30 @@ foreach port {pll_clk pll_div2_clk} {
     puts "PLL port $port: [llength $flop_pins] flops behind clkbuf_${port}_flops"
   }
 }
+
+# Test enable root
+# The clock stage hangs the top buffers of the gates' test enable tree on
+# the scan_en pin's own net, and they lie 700 um up the block. That wire on
+# the port's driver left scan_en 0.718 ns of setup at the gates in HIGH,
+# and the HIGH and LOW slow models 58 ps off the netlist (run r17). The
+# first round gives them a buf_16 of their own beside the pin, so the pin
+# drives two buffers at its foot.
+set port_net [[$block findBTerm $scan_enable_port] getNet]
+set test_pins {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal] && [string match test_enable_buf_* [[$iterm getInst] getName]]} {
+    lappend test_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+}
+if {[llength $test_pins]} {
+  set pin_box [[lindex [[$block findBTerm $scan_enable_port] getBPins] 0] getBBox]
+  $port_net setDoNotTouch 0
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $test_pins \
+    -location [list [microns [$pin_box xMin]] [expr {[microns [[$block getCoreArea] yMin]] + 2 * $row_height}]] \
+    -buffer_name test_enable_root -net_name test_enable_root
+  $port_net setDoNotTouch 1
+  puts "Test enable: [llength $test_pins] tree buffers behind test_enable_root"
+}
 # Scan output hold
 # The scan_out paths exist only in the shift mode, where scan_mode opens
 # their gates, and a round times the main mode alone. At global route of

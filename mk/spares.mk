@@ -14,12 +14,14 @@ check-spares: $(CHECK_ODB) $(SPARES_ODB)
 check-spares-stage: $(SPARES_ODB)
 	$(MAKE) --no-print-directory check-spares check-spares-negative CHECK_ODB=$(SPARES_ODB)
 
-# The check must fail on a copy with the spare group in channel A taken out,
-# which leaves the channel's cells out of reach, and on a copy with the reset
-# input of one spare flop left open. The group is found from the R2P rows,
-# since its number depends on how many grid points the macros cover. The
-# spares and their tie nets are do-not-touch, which has to be cleared before
-# a cell is taken out.
+# The check must fail on a copy with the westmost spare group of channel A
+# taken out, which leaves the capture flops at the channel's west end out of
+# reach, and on a copy with the reset input of one spare flop left open. A
+# group nearer the corridor would not do, since the corridor's own groups
+# lie within 150 um of its cells. The group is found from the R2P rows, since
+# its number depends on how many grid points the macros cover. The spares
+# and their tie nets are do-not-touch, which has to be cleared before a cell
+# is taken out.
 check-spares-negative: $(CHECK_ODB) $(SPARES_ODB)
 	@mkdir -p $(LOGS) $(BUILD)/negative
 	rm -f $(BUILD)/negative/no_spare_group.odb $(BUILD)/negative/open_spare_input.odb
@@ -28,11 +30,11 @@ check-spares-negative: $(CHECK_ODB) $(SPARES_ODB)
 	  set bottoms [lsort -integer -unique [lmap box $$boxes {$$box yMin}]]; \
 	  set top 0; \
 	  foreach box $$boxes {if {[$$box yMin] == [lindex $$bottoms 0]} {set top [expr {max($$top, [$$box yMax])}]}}; \
-	  set group ""; \
+	  set group ""; set west ""; \
 	  foreach inst [$$block getInsts] { \
 	    set box [$$inst getBBox]; set y [expr {([$$box yMin] + [$$box yMax]) / 2}]; \
-	    if {[regexp {^spare_([A-Za-z0-9]+)_} [$$inst getName] -> group] && $$y > $$top && $$y < [lindex $$bottoms 1]} break; \
-	    set group ""}; \
+	    if {[regexp {^spare_([A-Za-z0-9]+)_} [$$inst getName] -> name] && $$y > $$top && $$y < [lindex $$bottoms 1] \
+	        && ($$west eq "" || [$$box xMin] < $$west)} {set group $$name; set west [$$box xMin]}}; \
 	  if {$$group eq ""} {puts "no spare group in channel A"; exit 1}; \
 	  set nets {}; \
 	  foreach inst [$$block getInsts] { \

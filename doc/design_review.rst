@@ -397,3 +397,65 @@ figures. Four points were found, and release 1.1 fixes each.
        TopMetal2 grid, each supply every 200 um: 0.193% on release 1.0's
        database against 0.114%.
      - sign-off's IR check with ``signoff/ifr_engine.feeds.toml``
+
+Findings of the release 1.1 review
+==================================
+
+Release 1.1 was read once more, for what a later change to the block
+needs before its base layers are taken as final. Three points were found,
+and release 1.2 fixes each without a change of function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - case
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+   * - U1
+     - The fill was plain filler, so the rails had no decoupling but the
+       cells' own. When traffic starts after idle, the 88 gates open 6,657
+       flops in one cycle (9.7 mW idle, 57.4 mW loaded). The finish stage
+       gave decap cells beside the rails as the reason, but no run had
+       shown such a marker.
+     - medium
+     - Fill takes ``sg13g2_decap_8`` in every gap of seven sites or more
+       and ``sg13g2_decap_4`` in gaps of four to six, plain fill in the
+       rest, placed before detailed routing in the finish stage and in
+       every ECO round, so the router sees the decap cells' Metal1. On
+       run r17 61,463 decap cells take 743,545 um2, 93.1% of the fill,
+       and the kit's main DRC rules found no marker (runs r17, r18).
+     - sign-off's DRC (the kit's main rules) and routing checks on the
+       final database; the ECO rounds' fill report
+   * - U2
+     - The gates' test enable was ``scan_mode``, so every gate was open in
+       capture as well as in shift. A stuck-at fault on a gate's enable,
+       its latch or logic that feeds only the enable was never observed:
+       a bank whose enable is stuck low never loads in function and still
+       passed every scan pattern.
+     - high
+     - The test enable is ``scan_en``: the gates are open while the chains
+       shift and follow their enables in capture. A register whose load
+       condition is its gate's enable now loads whenever it is clocked, so
+       its hold path went (17 places, about 5,500 cells). The bench,
+       coverage and mutants are as in release 1.1. On run r18's netlist the
+       capture check saw 74 of the 88 gates with their enable low and 36
+       high, and ``scan_en`` has 0.453 ns of setup at the gates in HIGH at
+       the slow corner.
+     - ``make check-scan-capture`` and its negative run; ``make
+       check-views`` (``scan_en`` at the gates in every mode and corner)
+   * - U3
+     - The block had no spare cells, so any later change of function
+       needed every mask.
+     - medium
+     - 76 spare groups on a regular grid over the standard-cell area, each
+       with inverters, NAND2, NOR2, AND-OR, OR-AND, XOR2, MUX2, a buffer, a
+       flop with reset and a clock gate, inputs on the group's tie cells,
+       fixed before the clock tree and marked do-not-touch (see the
+       floorplan notes, section Spare cells). On run r18 the farthest
+       logic cell lies 135.9 um from a spare inverter.
+     - ``make check-spares`` and its negative runs (in CI on the spare
+       stage), sign-off's LVS; ``make spare-clock`` for the cost of
+       clocking a spare flop

@@ -192,5 +192,28 @@ beside this file.
      - 956,084
      - ``r16_release_1_1_signoff.rst``
 
+   * - r17
+     - b14fbc3 to 813b9e5
+     - first build of release 1.2; full sign-off run without record passed
+       all but the record; spare check 160.1 um, view check 58 ps off
+     - +0.185 (sign-off)
+     - 0
+     - +0.032 (sign-off)
+     - 0
+     - 0 (DRC, the kit's main rules)
+     - 922,830
+     - ``r17_spares_decap_first_build.rst``
+   * - r18
+     - c59e54e, then 1452df5 from the ECO rounds on
+     - ``make signoff`` from a clean clone: SIGNOFF PASS; netlist rate
+       switch and four-state checks stop on spare cell SDF
+     - +0.209 (sign-off, every mode and corner)
+     - 0
+     - +0.032 (sign-off, every mode and corner)
+     - 0
+     - 0 (DRC, the kit's main rules)
+     - 924,038
+     - README, Release 1.2
+
 The pictures in ``images/`` are written by ``flow/lib/image.tcl``
 (``make place`` for ``placed.png``, ``make image`` for ``final.png``).

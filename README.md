@@ -13,15 +13,19 @@ scan, all on one layout.
 
 ![routed layout](runs/images/final.png)
 
-Release 1.1 is **signed off**: run r16, one `make signoff` from a clean
-checkout of commit 26940c7, gave SIGNOFF PASS with every one of the
-project's own checks passing, and `signoff run --release` on its record
-passed too (see Release 1.1 below). Release 1.1 cuts the block's power with
-register clock gating and a clock tree planned for it: 57.4 mW for the
-HIGH workload at the typical corner and 9.7 mW idle, against release 1.0's
-82.8 and 56.0 mW, with the same function, latency, pin order and outline.
-Release 1.0 (run r10, commit 121d783) stays buildable from its commit.
-Each figure below names its run, and the picture is of release 1.1.
+Release 1.2 is **not yet signed off**. Run r18 (`make signoff` from a
+clean clone of commit c59e54e, whose clone moved to commit 1452df5 before
+the ECO rounds; the commits between change only the ECO rounds and two
+check scripts, so every stage before them was rebuilt from unchanged
+inputs) gave SIGNOFF PASS, and every own check passed but the rate switch
+and four-state checks on the netlist with SDF, which stop on the SDF
+annotation of the spare cells (see Release 1.2 and `signoff/pending`).
+`signoff run --release` was not run on it. Release 1.2 adds spare cells,
+decap fill and clock gates whose enables scan capture tests, with no
+change of function. Release 1.1 (run r16, commit 26940c7) is the last
+signed-off release, and the table below gives its figures. Release 1.0
+(run r10, commit 121d783) stays buildable from its commit too. The picture
+is of run r17, with its spare groups boxed in red.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -98,6 +102,61 @@ Points for the user of the block:
   interface description gives both, and the bench checks them exactly.
   Read data above a field's width is zero in every table
   (`make check-read-zero`).
+
+## Release 1.2
+
+Release 1.2 prepares the base layers for a later change on metal and via
+layers alone, and keeps the function, latency, pin order and outline of
+release 1.1. What changed:
+
+- The register clock gates take `scan_en` as their test enable (commit
+  b6a279a): open in shift, following their enables in capture, so scan
+  patterns test the enable logic. The hold paths of registers whose load
+  condition is their gate's enable became redundant and went (17 places,
+  31,507 cells against 37,014 by sign-off's count). Bench, coverage (100%
+  of lines and branches) and mutants (29 of 30 and 20 of 20, 28 and 19 by
+  the locked bench alone) are as in release 1.1. `make
+  check-scan-capture` passes on r18's netlist (74 gates of the RTL seen
+  with their enable low and 36 high, 7,325 flops held and 4,045 loaded)
+  and its negative run, with the test enable on `scan_mode`, fails.
+- 78 spare groups on a 10 by 10 grid (floorplan notes, section Spare
+  cells), 1,326 cells and 18,115 um2, about 2% of the cell area, fixed
+  before the clock tree and never touched after. `make check-spares`
+  passes on r18 (farthest logic cell 135.9 um from a spare inverter, limit
+  150 um) and its negative runs fail.
+- Decap cells in the fill, placed before detailed routing: on r18 61,406
+  decap cells take 742,750 um2, 93.0% of the fill, and the kit's main DRC
+  rules found no marker. Utilization is 61.48% by cells (spares among
+  them) and macros, 92.17% with the decap cells.
+- The gates' test enable tree has a buffer of its own at the `scan_en`
+  pin (commit a3894ef), after r17's models read `scan_en` 58 ps off the
+  netlist. `make check-views` passes on r18, with `scan_en` at the gates
+  +0.453 ns setup and +1.003 ns hold at worst (HIGH slow and fast).
+
+| figure | release 1.1 (r16) | run r18 |
+|---|---|---|
+| setup, hold at sign-off | +0.170, +0.044 ns | +0.209, +0.032 ns |
+| power, HIGH workload, typical (goal at most 66.2 mW) | 57.4 mW | 57.4 mW |
+| clock insertion, high and low, skew | 2.053 to 2.613, 2.074 to 2.634 ns, 0.560 ns | 2.217 to 2.627, 2.220 to 2.630 ns, 0.410 ns |
+| cells (sign-off's count), cell area | 37,014, 956,084 um2 | 31,507, 924,038 um2 |
+| latency, throughput | 8 and 9 cycles, 2,241 MB/s | 8 and 9 cycles, 2,241 MB/s |
+
+Open, from run r18 on commit 1452df5:
+
+- The rate switch and four-state checks on the netlist (slow and fast SDF)
+  stop with "SDF annotation incomplete": Icarus cannot match the SDF arcs
+  of spare cells whose inputs share one tie net. The netlist copy for
+  these runs must leave the spares out; this is not done. Both pass on the
+  RTL, so the rate switch target holds on the RTL only for this release.
+- `make power` for the other modes and idle, and `make spare-clock`, were
+  not run on r18. On r17 a spare flop hung on its nearest leaf that clocks
+  flops (under 150 um away for about half the spares, up to 608 um) left
+  the tree at 2.618 ns and 0.426 ns; on a leaf of gate copies it would
+  raise the skew to 0.823 ns (run record r17).
+- Using a spare of channel A takes that kind out of 150 um reach of part
+  of the channel, since the channel has one row of groups.
+- Hold delay cells: not recounted on r18 (`signoff/pending`).
+- `signoff run --release` was not run for release 1.2.
 
 ## Release 1.1
 

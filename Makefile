@@ -176,7 +176,7 @@ SIGNOFF_CHECKS := check-floorplan check-floorplan-negative check-clock check-clo
   check-four-state-netlist-fast check-four-state-netlist-fast-negative \
   check-decide-assertion check-decide-assertion-negative check-read-zero check-read-zero-negative \
   check-views check-views-negative check-spares check-spares-negative \
-  check-scan-capture check-scan-capture-negative
+  check-scan-capture check-scan-capture-negative check-netsim-copy-negative
 
 .PHONY: signoff
 signoff:

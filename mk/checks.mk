@@ -37,26 +37,34 @@ define simulate
 @iverilog -g2012 -DFUNCTIONAL -o $(4)/bench.vvp -s $(1)_tb $(2) $(3) > $(4)/compile.log 2>&1 \
   || { tail -n 20 $(4)/compile.log; echo "CHECK FAIL $(1): bench does not compile, see $(4)/compile.log"; exit 1; }
 @status=0; vvp -n $(4)/bench.vvp $(5) > $(4)/run.log 2>&1 || status=$$?; echo $$status > $(4)/status
-@grep -v '^CHECK ' $(4)/run.log || true
+@grep -v '^CHECK ' $(4)/run.log | sed 's/^/$(notdir $(4)): /' || true
 endef
 
-# $(call expect_pass,NAME,OUTPUT FOLDER)
-# The last line is the bench's own CHECK line, or a failure if it wrote none.
+# $(call expect_pass,NAME,OUTPUT FOLDER[,CHECK NAME])
+# The bench must write exactly one CHECK line, its pass line.
 define expect_pass
-@if [ "$$(cat $(2)/status)" = 0 ] && grep -q '^CHECK PASS $(1)$$' $(2)/run.log; then \
-  echo "CHECK PASS $(1)"; \
+@if [ "$$(cat $(2)/status)" = 0 ] && [ "$$(grep '^CHECK ' $(2)/run.log)" = "CHECK PASS $(1)" ]; then \
+  echo "CHECK PASS $(or $(3),$(1))"; \
 else \
-  grep -h '^CHECK FAIL $(1):' $(2)/run.log || echo "CHECK FAIL $(1): no result, see $(2)/run.log"; exit 1; \
+  reason=$$(grep -h '^CHECK FAIL $(1):' $(2)/run.log | head -n 1); \
+  reason=$${reason#CHECK FAIL $(1): }; \
+  echo "CHECK FAIL $(or $(3),$(1)): $${reason:-no single pass line}, see $(2)/run.log"; exit 1; \
 fi
 endef
 
-# $(call expect_failure,NAME,MESSAGE,OUTPUT FOLDER)
+# $(call expect_failure,NAME,MESSAGE,OUTPUT FOLDER[,CHECK NAME])
+# The bench must stop on a damaged design with exactly one CHECK line, its
+# fail line, and show the damage's own message. The fail line is quoted
+# without its CHECK prefix, so the make log holds one CHECK line a target.
 define expect_failure
-@grep -h '^CHECK ' $(3)/run.log || true
-@if [ "$$(cat $(3)/status)" = 0 ]; then echo "CHECK FAIL $(1)_negative: the damaged design passed"; exit 1; fi
-@grep -q '$(2)' $(3)/run.log \
-  || { echo "CHECK FAIL $(1)_negative: no '$(2)' in $(3)/run.log"; exit 1; }
-@echo "CHECK PASS $(1)_negative"
+@lines=$$(grep '^CHECK ' $(3)/run.log || true); \
+if [ "$$(cat $(3)/status)" = 0 ]; then echo "CHECK FAIL $(or $(4),$(1)_negative): the damaged design passed"; exit 1; fi; \
+if [ "$$(echo "$$lines" | grep -c .)" != 1 ] || [ "$${lines#CHECK FAIL $(1): }" = "$$lines" ]; then \
+  echo "CHECK FAIL $(or $(4),$(1)_negative): the bench did not end on one fail line, see $(3)/run.log"; exit 1; fi; \
+grep -q '$(2)' $(3)/run.log \
+  || { echo "CHECK FAIL $(or $(4),$(1)_negative): no '$(2)' in $(3)/run.log"; exit 1; }; \
+echo "$(or $(4),$(1)_negative): the damaged design fails as it should: $${lines#CHECK FAIL $(1): }"; \
+echo "CHECK PASS $(or $(4),$(1)_negative)"
 endef
 
 .PHONY: check-rate-switch check-rate-switch-negative check-four-state check-four-state-negative

@@ -47,31 +47,16 @@ define netsim_simulate
 @echo "$(1): SDF run of $(3), log in $(4)/run.log"
 @status=0; /usr/bin/time -f "$(1): %e s" vvp -n $(4)/bench.vvp -sdf-warn +sdf=$(3)/ifr_engine.sdf $$(cat $(3)/delays) \
   $(5) > $(4)/run.log 2>&1 || status=$$?; echo $$status > $(4)/status
-@grep -v '^CHECK \|^SDF \|^sorry: multi-bit\|^     : using the LSB' $(4)/run.log || true
+@grep -v '^CHECK \|^SDF \|^sorry: multi-bit\|^     : using the LSB' $(4)/run.log | sed 's/^/$(notdir $(4)): /' || true
 @if grep -q '^SDF \|^VPI error\|^ERROR\|^Error' $(4)/run.log; then \
   grep -m 5 '^SDF \|^VPI error\|^ERROR\|^Error' $(4)/run.log; \
   echo "CHECK FAIL $(1): SDF annotation incomplete, see $(4)/run.log"; exit 1; fi
 endef
 
-# $(call netsim_expect_pass,NAME,OUTPUT FOLDER[,CHECK NAME])
-define netsim_expect_pass
-@if [ "$$(cat $(2)/status)" = 0 ] && grep -q '^CHECK PASS $(1)$$' $(2)/run.log; then \
-  echo "CHECK PASS $(or $(3),$(1)_netlist)"; \
-else \
-  grep -h '^CHECK FAIL $(1):' $(2)/run.log || echo "CHECK FAIL $(or $(3),$(1)_netlist): no result, see $(2)/run.log"; \
-  exit 1; \
-fi
-endef
-
-# $(call netsim_expect_failure,NAME,MESSAGE,OUTPUT FOLDER[,CHECK NAME])
-define netsim_expect_failure
-@grep -h '^CHECK ' $(3)/run.log || true
-@if [ "$$(cat $(3)/status)" = 0 ]; then \
-  echo "CHECK FAIL $(or $(4),$(1)_netlist_negative): the damaged netlist passed"; exit 1; fi
-@grep -q '$(2)' $(3)/run.log \
-  || { echo "CHECK FAIL $(or $(4),$(1)_netlist_negative): no '$(2)' in $(3)/run.log"; exit 1; }
-@echo "CHECK PASS $(or $(4),$(1)_netlist_negative)"
-endef
+# The netlist runs end as the RTL runs do (expect_pass and expect_failure),
+# under the netlist check's own name.
+netsim_expect_pass = $(call expect_pass,$(1),$(2),$(or $(3),$(1)_netlist))
+netsim_expect_failure = $(call expect_failure,$(1),$(2),$(3),$(or $(4),$(1)_netlist_negative))
 
 $(NETSIM_OUT)/copy/delays: $(NETSIM_NETLIST) $(NETSIM_SDF) $(NETSIM_COPY_INPUTS)
 	$(call netsim_copy,$(NETSIM_NETLIST),$(NETSIM_SDF),$(@D))
@@ -138,3 +123,19 @@ $(NETSIM_OUT)/fast_held_valid/delays: $(NETSIM_NETLIST) $(NETSIM_FAST_SDF) $(NET
 check-four-state-netlist-fast-negative: $(NETSIM_OUT)/fast_held_valid/delays
 	$(call netsim_simulate,four_state,tests/four_state/four_state_tb.sv,$(NETSIM_OUT)/fast_held_valid,$(NETSIM_OUT)/four_state_fast_negative,,min)
 	$(call netsim_expect_failure,four_state,^unknown out_valid in,$(NETSIM_OUT)/four_state_fast_negative,four_state_netlist_fast_negative)
+
+# The copier must stop on a netlist in which a cell with every input on a tie
+# net drives a load. The damaged copy connects the first spare inverter to
+# the input of its group's spare buffer.
+.PHONY: check-netsim-copy-negative
+
+check-netsim-copy-negative: $(NETSIM_NETLIST) $(NETSIM_COPY_INPUTS) tests/netsim_copy/load_spare.py
+	@mkdir -p $(NETSIM_OUT)/loaded_spare
+	python3 tests/netsim_copy/load_spare.py $(NETSIM_NETLIST) $(NETSIM_OUT)/loaded_spare/damaged.v
+	@status=0; python3 scripts/netsim_copy.py --netlist $(NETSIM_OUT)/loaded_spare/damaged.v \
+	  --models $(NETSIM_CELL_MODELS) --out-netlist $(NETSIM_OUT)/loaded_spare/ifr_engine.v \
+	  > $(NETSIM_OUT)/loaded_spare/copy.log 2>&1 || status=$$?; \
+	if [ $$status = 0 ]; then echo "CHECK FAIL netsim_copy_negative: the copier took a tied cell with a load"; exit 1; fi; \
+	grep 'has every input on a tie net but drives .*_load, which has a load' $(NETSIM_OUT)/loaded_spare/copy.log \
+	  || { echo "CHECK FAIL netsim_copy_negative: no such message, see $(NETSIM_OUT)/loaded_spare/copy.log"; exit 1; }; \
+	echo "CHECK PASS netsim_copy_negative"

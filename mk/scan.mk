@@ -44,7 +44,7 @@ endef
 define scan_run
 @status=0; $(2)/obj/$(1) $(3) \
   +verilator+rand+reset+2 +verilator+seed+1 > $(2)/run.log 2>&1 || status=$$?; echo $$status > $(2)/status
-@grep -v '^CHECK ' $(2)/run.log || true
+@grep -v '^CHECK ' $(2)/run.log | sed 's/^/$(notdir $(2)): /' || true
 endef
 
 # $(call scan_flops,NETLIST): plusarg of the shift bench

@@ -23,6 +23,15 @@
 #    the kit model gives the function and the shell's own paths take the SDF
 #    delays. The rate mux cells get one too, because the kit models round every
 #    delay to 10 ps and the shell keeps femtoseconds.
+#  - Each path's source is named after the net on its input pin, so two input
+#    pins on one net give two paths under one name. A NAND2 of the spare cells,
+#    with A and B on one tie net, then has no path from B that the SDF's
+#    IOPATH B Y can match, and Icarus stops with "Unable to match ModPath".
+#    A cell whose every input is on a tie net cannot switch, so when none of
+#    its outputs has a load it is left out of the copy and out of the SDF.
+#    Such a cell that drives a load fails the copy instead, because leaving
+#    it out would change the function. A spare that a later change connects
+#    has a signal on some input and stays in the copy.
 # Timing checks are left out, since Icarus does not run them.
 
 import argparse
@@ -177,6 +186,49 @@ def read_netlist(path):
     return text[:header_end], declarations, instances
 
 
+TIE_CELLS = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
+
+
+def idle_cells(declarations, instances, directions):
+    """Names of the cells that have inputs, all on tie nets, and no load on
+    any output. Fails on such a cell that drives a load."""
+    tied = set()
+    for cell, _, connections in instances:
+        for pin, _, signals in connections:
+            if TIE_CELLS.get(cell) == pin:
+                tied.update(signals)
+    loads = defaultdict(int)
+    for line in declarations:
+        match = re.match(r"\s*output\b\s*(?:wire\s+)?(?:\[[^\]]+\])?\s*([^;]*);", line)
+        if match:
+            for port in match.group(1).split(","):
+                loads[port.strip()] += 1
+        elif re.match(r"\s*assign\b", line):
+            for signal in SIGNAL.findall(line.split("=", 1)[-1]):
+                loads[bus_base(signal.strip())] += 1
+                loads[signal.strip()] += 1
+    for cell, _, connections in instances:
+        for pin, _, signals in connections:
+            if directions[cell].get(pin) != "output":
+                for signal in signals:
+                    loads[signal.strip()] += 1
+
+    idle = []
+    for cell, name, connections in instances:
+        if cell not in directions:
+            fail(f"no model for cell {cell}")
+        inputs = [signal for pin, _, signals in connections if directions[cell].get(pin) != "output"
+                  for signal in signals]
+        if not inputs or not all(signal in tied or re.match(r"\d+'[bh][01]$", signal) for signal in inputs):
+            continue
+        driven = [signal for pin, _, signals in connections if directions[cell].get(pin) == "output"
+                  for signal in signals if loads[signal.strip()] or loads[bus_base(signal.strip())]]
+        if driven:
+            fail(f"{name.strip()} has every input on a tie net but drives {driven[0].strip()}, which has a load")
+        idle.append(name)
+    return idle
+
+
 def hold_flop(instances, target):
     """Ties the flop's reset pin high and feeds its Q back to D, so that it
     keeps its power-up state."""
@@ -202,6 +254,8 @@ def write_netlist(netlist_path, out_path, directions, senses, shells, group_size
     header, declarations, instances = read_netlist(netlist_path)
     if hold:
         hold_flop(instances, hold)
+    idle = set(idle_cells(declarations, instances, directions))
+    instances = [instance for instance in instances if instance[1] not in idle]
 
     names = {}
     taken = {name for _, name, _ in instances}
@@ -256,7 +310,7 @@ def write_netlist(netlist_path, out_path, directions, senses, shells, group_size
     with open(out_path, "w") as out:
         out.write("`timescale 1ns / 1fs\n\n" + header + "\n" + "\n".join(declarations + top_lines) + "\nendmodule\n\n"
                   + "\n".join(modules))
-    return names, group_of, len(instances), groups, sorted(shells & used)
+    return names, group_of, len(instances), groups, sorted(shells & used), {name.lstrip("\\") for name in idle}
 
 
 # SDF
@@ -296,7 +350,7 @@ def load_key(path, names):
     return f"{names.get(raw, raw)}/{pin}"
 
 
-def write_sdf(sdf_path, out_path, names, group_of, senses, shells, slow_rise, probe):
+def write_sdf(sdf_path, out_path, names, group_of, senses, shells, slow_rise, probe, idle):
     lines = open(sdf_path).read().split("\n")
     wires = {}
     driver_of = {}
@@ -305,7 +359,7 @@ def write_sdf(sdf_path, out_path, names, group_of, senses, shells, slow_rise, pr
     current = None
     for line in lines:
         match = re.match(r"\s*\(INTERCONNECT (\S+) (\S+) (.*)\)\s*$", line)
-        if match:
+        if match and unescape(match.group(2).rpartition("/")[0]) not in idle:
             triples = read_values(match.group(3))
             load = load_key(match.group(2), names)
             wires[load] = (triples[0], triples[-1])
@@ -349,6 +403,9 @@ def write_sdf(sdf_path, out_path, names, group_of, senses, shells, slow_rise, pr
         celltype = celltype.group(1)
         raw = unescape(instance.group(1).strip())
         if not raw:
+            continue
+        if raw in idle:
+            counts["idle"] += 1
             continue
         if raw not in names:
             fail(f"SDF instance {raw} is not in the netlist")
@@ -451,11 +508,12 @@ def main():
     directions = read_directions(args.models)
     senses = read_senses(args.liberty)
     shells = set(args.shell)
-    names, group_of, cells, groups, shelled = write_netlist(args.netlist, args.out_netlist, directions, senses, shells,
-                                                   args.group_size, args.hold_flop)
+    names, group_of, cells, groups, shelled, idle = write_netlist(args.netlist, args.out_netlist, directions, senses,
+                                                                  shells, args.group_size, args.hold_flop)
     print(f"netsim_copy: {cells} instances in {groups} groups, "
           f"{sum(1 for raw, new in names.items() if raw != new)} names made plain, "
           f"timing shells round {', '.join(shelled) or 'no cells'}")
+    print(f"netsim_copy: {len(idle)} cells with every input on a tie net and no load left out")
     if args.hold_flop:
         print(f"netsim_copy: {args.hold_flop} neither resets nor loads")
     if not args.sdf:
@@ -464,7 +522,9 @@ def main():
     slow_rise = (plain(args.slow_rise[0]), float(args.slow_rise[1])) if args.slow_rise else None
     probe = (plain(args.probe[0]), args.probe[1], args.probe[2], args.probe_value) if args.probe else None
     counts, probe_delays, wires, left_out, worst = write_sdf(args.sdf, args.out_sdf, names, group_of, senses,
-                                                             shells, slow_rise, probe)
+                                                             shells, slow_rise, probe, idle)
+    if counts["idle"] != len(idle):
+        fail(f"{counts['idle']} of the {len(idle)} cells left out are in {args.sdf}")
     print(f"netsim_copy: {counts['cell']} cells with {counts['iopath']} IOPATH entries, "
           f"{counts['cond']} conditional ones and {counts['bus']} to single bits of a bus merged into the "
           f"unconditional path of the same pins at the slowest value")

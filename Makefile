@@ -110,7 +110,7 @@ check-floorplan-negative: $(BUILD)/placed.odb $(BUILD)/scan.odb
 	if PLACED_ODB=$(BUILD)/negative/turned.odb FLOORPLAN_ODB=$(BUILD)/floorplan.odb SCAN_ODB=$(BUILD)/scan.odb \
 	  $(OPENROAD) scripts/check_floorplan.tcl >> $(LOGS)/negative.log 2>&1; then \
 	  echo "check_floorplan passed a turned macro"; exit 1; fi
-	grep "FLOORPLAN MISS: .*the plan has" $(LOGS)/negative.log
+	@grep "FLOORPLAN MISS: .*the plan has" $(LOGS)/negative.log | sed 's/^/floorplan_negative: the damaged copy shows: /'
 	echo 'read_db $(BUILD)/scan.odb; set block [ord::get_db_block]; \
 	  set port [$$block findBTerm "scan_out\[3\]"]; \
 	  foreach iterm [[$$port getNet] getITerms] {if {[$$iterm isOutputSignal]} {set buffer [$$iterm getInst]}}; \
@@ -122,7 +122,7 @@ check-floorplan-negative: $(BUILD)/placed.odb $(BUILD)/scan.odb
 	if PLACED_ODB=$(BUILD)/placed.odb FLOORPLAN_ODB=$(BUILD)/floorplan.odb SCAN_ODB=$(BUILD)/negative/cut_chain.odb \
 	  $(OPENROAD) scripts/check_floorplan.tcl >> $(LOGS)/negative_chain.log 2>&1; then \
 	  echo "check_floorplan passed a cut scan chain"; exit 1; fi
-	grep "FLOORPLAN MISS: chain 3" $(LOGS)/negative_chain.log
+	@grep "FLOORPLAN MISS: chain 3" $(LOGS)/negative_chain.log | sed 's/^/floorplan_negative: the damaged copy shows: /'
 	rm -f $(BUILD)/negative/ungated.odb
 	echo 'read_db $(BUILD)/scan.odb; set block [ord::get_db_block]; \
 	  set net [[$$block findBTerm "scan_out\[5\]"] getNet]; \
@@ -137,7 +137,8 @@ check-floorplan-negative: $(BUILD)/placed.odb $(BUILD)/scan.odb
 	if PLACED_ODB=$(BUILD)/placed.odb FLOORPLAN_ODB=$(BUILD)/floorplan.odb SCAN_ODB=$(BUILD)/negative/ungated.odb \
 	  $(OPENROAD) scripts/check_floorplan.tcl >> $(LOGS)/negative_gate.log 2>&1; then \
 	  echo "check_floorplan passed a scan_out without its gate"; exit 1; fi
-	grep "FLOORPLAN MISS: chain 5 reaches scan_out.5. with no gate" $(LOGS)/negative_gate.log
+	@grep "FLOORPLAN MISS: chain 5 reaches scan_out.5. with no gate" $(LOGS)/negative_gate.log | sed 's/^/floorplan_negative: the damaged copy shows: /'
+	@echo "CHECK PASS floorplan_negative"
 
 # ---------------------------------------------------------------------------
 # Sign-off and CI

@@ -20,7 +20,7 @@ define read_zero_run
   || { tail -n 20 $(3)/build.log; echo "CHECK FAIL $(1): bench does not build, see $(3)/build.log"; exit 1; }
 @status=0; timeout $(READ_ZERO_TIMEOUT) $(3)/obj/bench +verilator+seed+1 +period_ns=$(ASSERTION_PERIOD) \
   < /dev/null > $(3)/run.log 2>&1 || status=$$?; echo $$status > $(3)/status
-@grep '^table \|^BENCH ' $(3)/run.log || true
+@grep '^table \|^BENCH ' $(3)/run.log | sed 's/^/$(1): /' || true
 endef
 
 .PHONY: check-read-zero check-read-zero-negative

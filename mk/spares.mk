@@ -50,8 +50,8 @@ check-spares-negative: $(CHECK_ODB) $(SPARES_ODB)
 	test -f $(BUILD)/negative/no_spare_group.odb
 	if CHECK_ODB=$(BUILD)/negative/no_spare_group.odb SPARES_ODB=$(SPARES_ODB) $(OPENROAD) scripts/check_spares.tcl \
 	  >> $(LOGS)/check_spares_negative.log 2>&1; then echo "check_spares passed a missing spare group"; exit 1; fi
-	grep "SPARES MISS: group .* of the spare stage is gone" $(LOGS)/check_spares_negative.log
-	grep "SPARES MISS: .* um from the nearest unused spare" $(LOGS)/check_spares_negative.log
+	@grep "SPARES MISS: group .* of the spare stage is gone" $(LOGS)/check_spares_negative.log | sed 's/^/spares_negative: the damaged copy shows: /'
+	@grep "SPARES MISS: .* um from the nearest unused spare" $(LOGS)/check_spares_negative.log | sed 's/^/spares_negative: the damaged copy shows: /'
 	echo 'read_db $(CHECK_ODB); \
 	  foreach inst [[ord::get_db_block] getInsts] { \
 	    if {[string match spare_* [$$inst getName]] && [string match sg13g2_dfrbp_* [[$$inst getMaster] getName]] \
@@ -63,4 +63,5 @@ check-spares-negative: $(CHECK_ODB) $(SPARES_ODB)
 	test -f $(BUILD)/negative/open_spare_input.odb
 	if CHECK_ODB=$(BUILD)/negative/open_spare_input.odb SPARES_ODB=$(SPARES_ODB) $(OPENROAD) scripts/check_spares.tcl \
 	  >> $(LOGS)/check_spares_negative_input.log 2>&1; then echo "check_spares passed an open spare input"; exit 1; fi
-	grep "SPARES MISS: spare_.*/RESET_B is open" $(LOGS)/check_spares_negative_input.log
+	@grep "SPARES MISS: spare_.*/RESET_B is open" $(LOGS)/check_spares_negative_input.log | sed 's/^/spares_negative: the damaged copy shows: /'
+	@echo "CHECK PASS spares_negative"

@@ -104,17 +104,18 @@ check-views-negative: $(VIEW_FILES)
 	if VIEWS_DIR=$(VIEW_NEGATIVE)/slow_arc VIEW_CHECKS=$(VIEW_NEGATIVE)/slow_arc_checks VIEWS_ONLY=high_slow \
 	  $(OPENROAD) scripts/check_views.tcl > $(LOGS)/check_views_negative.log 2>&1; then \
 	  echo "check_views passed a model with a slow arc"; exit 1; fi
-	grep "VIEWS MISS model_high_slow: out_valid: setup" $(LOGS)/check_views_negative.log
+	@grep "VIEWS MISS model_high_slow: out_valid: setup" $(LOGS)/check_views_negative.log | sed 's/^/views_negative: the damaged copy shows: /'
 	if VIEWS_DIR=$(VIEW_NEGATIVE)/lost_pin VIEW_CHECKS=$(VIEW_NEGATIVE)/lost_pin_checks VIEWS_ONLY=layout \
 	  $(OPENROAD) scripts/check_views.tcl >> $(LOGS)/check_views_negative.log 2>&1; then \
 	  echo "check_views passed a LEF without in_valid"; exit 1; fi
-	grep "VIEWS MISS layout: $(DESIGN).lef has no pin in_valid" $(LOGS)/check_views_negative.log
+	@grep "VIEWS MISS layout: $(DESIGN).lef has no pin in_valid" $(LOGS)/check_views_negative.log | sed 's/^/views_negative: the damaged copy shows: /'
 	sed '/^set_input_delay .* -max [0-9.]* $$stream_inputs$$/{p;s/-max [0-9.]* $$stream_inputs$$/-max 10.0 -add_delay [get_ports scan_en]/}' \
 	  $(VIEWS)/$(DESIGN)_high.sdc > $(VIEW_NEGATIVE)/late_scan_en/$(DESIGN)_high.sdc
 	grep -q 'add_delay .get_ports scan_en.$$' $(VIEW_NEGATIVE)/late_scan_en/$(DESIGN)_high.sdc
 	if VIEWS_DIR=$(VIEW_NEGATIVE)/late_scan_en VIEW_CHECKS=$(VIEW_NEGATIVE)/late_scan_en_checks VIEWS_ONLY=high_slow \
 	  $(OPENROAD) scripts/check_views.tcl > $(LOGS)/check_views_negative_scan_en.log 2>&1; then \
 	  echo "check_views passed a late scan_en"; exit 1; fi
-	grep "VIEWS MISS routed_high_slow: scan_en: setup slack -" $(LOGS)/check_views_negative_scan_en.log
-	grep "VIEWS MISS routed_high_slow: scan_en at the clock gates: setup slack -" $(LOGS)/check_views_negative_scan_en.log
-	grep "VIEWS MISS model_high_slow: scan_en: setup slack -" $(LOGS)/check_views_negative_scan_en.log
+	@grep "VIEWS MISS routed_high_slow: scan_en: setup slack -" $(LOGS)/check_views_negative_scan_en.log | sed 's/^/views_negative: the damaged copy shows: /'
+	@grep "VIEWS MISS routed_high_slow: scan_en at the clock gates: setup slack -" $(LOGS)/check_views_negative_scan_en.log | sed 's/^/views_negative: the damaged copy shows: /'
+	@grep "VIEWS MISS model_high_slow: scan_en: setup slack -" $(LOGS)/check_views_negative_scan_en.log | sed 's/^/views_negative: the damaged copy shows: /'
+	@echo "CHECK PASS views_negative"

@@ -450,7 +450,7 @@ and release 1.2 fixes each without a change of function.
      - The block had no spare cells, so any later change of function
        needed every mask.
      - medium
-     - 76 spare groups on a regular grid over the standard-cell area, each
+     - 78 spare groups on a regular grid over the standard-cell area, each
        with inverters, NAND2, NOR2, AND-OR, OR-AND, XOR2, MUX2, a buffer, a
        flop with reset and a clock gate, inputs on the group's tie cells,
        fixed before the clock tree and marked do-not-touch (see the
@@ -459,3 +459,73 @@ and release 1.2 fixes each without a change of function.
      - ``make check-spares`` and its negative runs (in CI on the spare
        stage), sign-off's LVS; ``make spare-clock`` for the cost of
        clocking a spare flop
+
+Findings of the release 1.2 review
+==================================
+
+The first build of release 1.2 (run r18) was read against what a release
+needs before it was recorded. Six points were found. None changes the
+function or the layout, and the release run r20 shows each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - case
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+   * - V1
+     - The rate switch and four-state runs on the netlist, at both corners,
+       stopped on r18 with "SDF annotation incomplete". Icarus names each
+       path of a cell after the net on its input pin, so a spare NAND2 with
+       A and B on one tie net has two paths under one name, and the SDF's
+       IOPATH B Y matches neither ("Unable to match ModPath B -> Y").
+     - high
+     - The simulation copy leaves out every cell whose inputs are all on
+       tie nets and whose outputs have no load (the 936 tied spares), from
+       the netlist and the SDF, and prints the count. Such a cell that
+       drives a load stops the copy, so a spare that a later change
+       connects is never dropped silently.
+     - the four netlist runs and their negative runs in ``make signoff``;
+       ``make check-netsim-copy-negative``
+   * - V2
+     - r18's log held one ``CHECK FAIL`` line each for the scan shift and
+       scan capture checks, while both passed. Each came from the negative
+       target, which printed every CHECK line of the damaged run before its
+       own verdict, so the log could be read either way.
+     - low
+     - A positive run passes only on exactly one CHECK line, its pass line.
+       A negative run needs exactly one fail line from the bench with the
+       damage's own message, quotes it without the CHECK prefix, and ends
+       on its own pass line. A passing sign-off log holds no ``CHECK FAIL``
+       line.
+     - the log of run r20
+   * - V3
+     - r18's clone moved from commit c59e54e to 1452df5 before its ECO
+       rounds, so no single commit rebuilds its database.
+     - medium
+     - r18 stays a build run. The release is run r20, one ``make
+       signoff`` from a clean checkout of one commit.
+     - run record r20
+   * - V4
+     - r18 had no run record, and the README's picture was of r17.
+     - low
+     - Run records r18 and r20, and the README's status, tables and
+       picture point at r20.
+     - ``runs/``, README
+   * - V5
+     - Power by mode and load, the cost of clocking a spare flop and the
+       hold delay cell count were not measured on r18.
+     - medium
+     - ``make power`` and ``make spare-clock`` on r20's database, with the
+       decap cells' leakage from the kit's typical Liberty.
+     - README, section Release 1.2
+   * - V6
+     - The README still said the design was 19% above the planned 31,000
+       cells, while sign-off counts 31,507 at ``VF_CONTEXTS`` = 16.
+     - low
+     - The README and the floorplan notes give the count of release 1.2.
+     - README, floorplan notes
+

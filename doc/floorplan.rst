@@ -92,7 +92,8 @@ larger than this estimate.
      - measured
    * - cell count
      - 31,000 (estimate)
-     - 34,375 standard cells at 16 contexts (run r03)
+     - 34,375 standard cells at 16 contexts (run r03); 31,507 by
+       sign-off's count in release 1.2 (run r20)
    * - cell area
      - 620,000 um\ :sup:`2` (estimate)
      - 691,506 um\ :sup:`2` (run r03)
@@ -106,10 +107,13 @@ larger than this estimate.
 The number of contexts moves the size most, about 240 cells a context.
 At 32 contexts the first full synthesis (run r01) gave 38,525 standard
 cells, so the design uses 16, the smallest accepted number and the nearest
-to the plan. Even then it is 11% above the planned 31,000 cells, so the
-planned size is corrected to about 34,500 cells. Nothing was cut or added
-to reach a count. Each context costs the flops of its fields and its share
-of the two compare ports and the select trees.
+to the plan. Run r03 counted 34,375 cells at 16 contexts, 11% above the
+planned 31,000. Release 1.2 takes the gated registers' hold paths out
+(clocking notes, section Clock gates), and sign-off now counts 31,507
+cells in the synthesized netlist, 1.6% above the plan, so the planned size
+stands. Nothing was cut or added to reach a count. Each context costs the
+flops of its fields and its share of the two compare ports and the select
+trees.
 
 Macro rows
 ==========

@@ -339,14 +339,19 @@ initialization, so ``in_ready`` rises again 260 cycles later.
 Spare cells
 ===========
 
-The block holds 76 groups of spare cells for a later change on the metal
+The block holds 78 groups of spare cells for a later change on the metal
 and via layers alone (the floorplan notes give their grid and mix). The
-netlist views list all 1,292 of them as ``spare_<group>_<kind>_<n>``, each
+netlist views list all 1,326 of them as ``spare_<group>_<kind>_<n>``, each
 input on a tie cell of its group and each output open, and the LEF's
 obstructions cover them with the rest of the block. A chip-level netlist
 tool must keep them, although nothing reads their outputs. The spare flops
 hold their clock pin on a tie cell, so a timer at the top lists them as
-registers without a clock, which is expected.
+registers without a clock, which is expected. Icarus Verilog cannot place
+the SDF delays of a spare with two inputs on one tie net ("Unable to match
+ModPath"), because it names both paths after that net. The block's own
+netlist simulations leave out every cell whose inputs are all tied and
+whose outputs have no load (``scripts/netsim_copy.py``), and a chip-level
+simulation in Icarus needs the same.
 
 Power
 =====

@@ -465,7 +465,8 @@ Findings of the release 1.2 review
 
 The first build of release 1.2 (run r18) was read against what a release
 needs before it was recorded. Six points were found. None changes the
-function or the layout, and the release run r20 shows each fix.
+function or the layout. V1 and V2 are fixed and shown on trial run r19,
+V6 in the documents, and V3 to V5 close with the release run.
 
 .. list-table::
    :header-rows: 1
@@ -488,8 +489,9 @@ function or the layout, and the release run r20 shows each fix.
        the netlist and the SDF, and prints the count. Such a cell that
        drives a load stops the copy, so a spare that a later change
        connects is never dropped silently.
-     - the four netlist runs and their negative runs in ``make signoff``;
-       ``make check-netsim-copy-negative``
+     - the four netlist runs and their negative runs in ``make signoff``
+       (all passed on run r19's routed database); ``make
+       check-netsim-copy-negative``
    * - V2
      - r18's log held one ``CHECK FAIL`` line each for the scan shift and
        scan capture checks, while both passed. Each came from the negative
@@ -501,27 +503,27 @@ function or the layout, and the release run r20 shows each fix.
        damage's own message, quotes it without the CHECK prefix, and ends
        on its own pass line. A passing sign-off log holds no ``CHECK FAIL``
        line.
-     - the log of run r20
+     - the logs of the netlist runs on run r19; the release run's log
    * - V3
      - r18's clone moved from commit c59e54e to 1452df5 before its ECO
        rounds, so no single commit rebuilds its database.
      - medium
-     - r18 stays a build run. The release is run r20, one ``make
-       signoff`` from a clean checkout of one commit.
-     - run record r20
+     - r18 stays a build run. The release is one ``make signoff`` from a
+       clean checkout of one commit.
+     - the release run (open)
    * - V4
      - r18 had no run record, and the README's picture was of r17.
      - low
-     - Run records r18 and r20, and the README's status, tables and
-       picture point at r20.
+     - Run record r18 is written. The release run's record, and the
+       README's status, tables and picture from it, are open.
      - ``runs/``, README
    * - V5
      - Power by mode and load, the cost of clocking a spare flop and the
        hold delay cell count were not measured on r18.
      - medium
-     - ``make power`` and ``make spare-clock`` on r20's database, with the
-       decap cells' leakage from the kit's typical Liberty.
-     - README, section Release 1.2
+     - ``make power`` and ``make spare-clock`` on the release database,
+       with the decap cells' leakage from the kit's typical Liberty.
+     - README, section Release 1.2 (open)
    * - V6
      - The README still said the design was 19% above the planned 31,000
        cells, while sign-off counts 31,507 at ``VF_CONTEXTS`` = 16.

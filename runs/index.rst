@@ -213,7 +213,18 @@ beside this file.
      - 0
      - 0 (DRC, the kit's main rules)
      - 924,038
-     - README, Release 1.2
+     - ``r18_release_1_2_build.rst``
+   * - r19
+     - 58cb890, copier of b79612c
+     - trial build to detailed routing; netlist rate switch and four-state
+       runs with the new simulation copy pass on its routed database
+     - (not judged)
+     -
+     -
+     - 0
+     - 0 (detailed router)
+     -
+     - ``r19_netsim_copy_trial.rst``
 
 The pictures in ``images/`` are written by ``flow/lib/image.tcl``
 (``make place`` for ``placed.png``, ``make image`` for ``final.png``).

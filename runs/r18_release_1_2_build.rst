@@ -64,7 +64,7 @@ Icarus names each path of a cell after the net on its input pin. A spare
 NAND2 or XOR2 has both inputs on one tie net, so both its paths carry the
 name of that net and the SDF's IOPATH from B matches neither. A two-cell
 netlist showed the same with an ordinary net on both inputs, and no error
-with the inputs apart. The fix, in run r20, leaves out of the simulation
+with the inputs apart. The fix, tried in run r19, leaves out of the simulation
 copy every cell whose inputs are all tied and whose outputs have no load
 (design review row V1).
 

@@ -15,17 +15,17 @@ scan, all on one layout.
 
 Release 1.2 is **not yet signed off**. Run r18 (`make signoff` from a
 clean clone of commit c59e54e, whose clone moved to commit 1452df5 before
-the ECO rounds; the commits between change only the ECO rounds and two
-check scripts, so every stage before them was rebuilt from unchanged
-inputs) gave SIGNOFF PASS, and every own check passed but the rate switch
-and four-state checks on the netlist with SDF, which stop on the SDF
-annotation of the spare cells (see Release 1.2 and `signoff/pending`).
-`signoff run --release` was not run on it. Release 1.2 adds spare cells,
-decap fill and clock gates whose enables scan capture tests, with no
-change of function. Release 1.1 (run r16, commit 26940c7) is the last
-signed-off release, and the table below gives its figures. Release 1.0
-(run r10, commit 121d783) stays buildable from its commit too. The picture
-is of run r17, with its spare groups boxed in red.
+the ECO rounds) gave SIGNOFF PASS, but its netlist rate switch and
+four-state runs stopped on the SDF annotation of the spare cells, and no
+single commit rebuilds it. The simulation copy now leaves the tied spares
+out, and both netlist runs pass with it on the routed database of trial
+run r19 (see Release 1.2). The release needs one `make signoff` from a
+clean checkout of one commit, which has not been completed. Release 1.2
+adds spare cells, decap fill and clock gates whose enables scan capture
+tests, with no change of function. Release 1.1 (run r16, commit 26940c7)
+is the last signed-off release, and the table below gives its figures.
+Release 1.0 (run r10, commit 121d783) stays buildable from its commit too.
+The picture is of run r17, with its spare groups boxed in red.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -53,15 +53,16 @@ is of run r17, with its spare groups boxed in red.
 ## Status
 
 The whole design is built at full size, with all seven SRAMs, from RTL to
-GDS: synthesis with scan flops and 88 register clock gates, the floorplan
-and power grid, placement with the SRAM capture flops in front of their
-pins, 16 scan chains stitched in placement order with `scan_out` gated by
-`scan_mode`, one clock tree behind the rate mux and the test mux for all
-three modes, with each gate copied beside its flops, global and detailed
-routing on Metal2 to Metal5, antenna repair, fill without decap, and ECO
-rounds on wires extracted as sign-off extracts them (run r16).
+GDS: synthesis with scan flops and 88 register clock gates whose test
+enable is `scan_en`, the floorplan and power grid, placement with the SRAM
+capture flops in front of their pins, 16 scan chains stitched in placement
+order with `scan_out` gated by `scan_mode`, 78 fixed spare groups, one
+clock tree behind the rate mux and the test mux for all three modes, with
+each gate copied beside its flops, global and detailed routing on Metal2
+to Metal5, antenna repair, fill with decap cells, and ECO rounds on wires
+extracted as sign-off extracts them (runs r16 to r18).
 `signoff/pending` holds one row of the project's own, the hold delay cells
-(see Release 1.1).
+(see Release 1.2).
 
 Points for the user of the block:
 
@@ -94,8 +95,10 @@ Points for the user of the block:
   assumption. The SPEF views carry the corner's capacitance scale on the
   kit's one, nominal, set of extraction rules.
 - `VF_CONTEXTS` is 16, the accepted value nearest the planned size, since
-  32 gave 38,525 cells (run r01). At 16 the design is 19% above the planned
-  31,000 cells, and the documents give the corrected size.
+  32 gave 38,525 cells (run r01) and each context costs about 240 cells.
+  At 16 sign-off counts 31,507 cells in release 1.2's synthesized netlist,
+  1.6% above the planned 31,000 (37,014 in release 1.1, whose gated
+  registers still had hold paths of their own).
 - A link-service or name-server request whose command code is not before
   its CRC word goes to the control processor unchanged, and a counter read
   returns the counts of every frame ahead of its configuration frame. The
@@ -105,9 +108,9 @@ Points for the user of the block:
 
 ## Release 1.2
 
-Release 1.2 prepares the base layers for a later change on metal and via
-layers alone, and keeps the function, latency, pin order and outline of
-release 1.1. What changed:
+Release 1.2 prepares the base layers for a later change on the metal and
+via layers alone, and keeps the function, latency, pin order and outline
+of release 1.1. What changed:
 
 - The register clock gates take `scan_en` as their test enable (commit
   b6a279a): open in shift, following their enables in capture, so scan
@@ -132,6 +135,19 @@ release 1.1. What changed:
   pin (commit a3894ef), after r17's models read `scan_en` 58 ps off the
   netlist. `make check-views` passes on r18, with `scan_en` at the gates
   +0.453 ns setup and +1.003 ns hold at worst (HIGH slow and fast).
+- The netlist simulations leave out every cell whose inputs are all on
+  tie nets and whose outputs have no load (the 936 tied spares), since
+  Icarus names a cell's paths after the nets on its inputs and cannot
+  place the SDF delays of a spare with two inputs on one tie net (design
+  review row V1, commit b79612c). The copier stops on such a cell that
+  drives a load (`make check-netsim-copy-negative`). On the routed
+  database of trial run r19, before its ECO rounds, all eight netlist runs
+  (rate switch and four-state, slow and fast SDF, each with its negative
+  run) passed with it.
+- Each own check's positive run ends on one pass line, and each negative
+  run names the damaged copy's miss lines and ends on its own pass line,
+  so a passing log holds no bare fail line (row V2, commits b79612c and
+  acd7539). r18's two stray fail lines came from the scan negative runs.
 
 | figure | release 1.1 (r16) | run r18 |
 |---|---|---|
@@ -141,22 +157,27 @@ release 1.1. What changed:
 | cells (sign-off's count), cell area | 37,014, 956,084 um2 | 31,507, 924,038 um2 |
 | latency, throughput | 8 and 9 cycles, 2,241 MB/s | 8 and 9 cycles, 2,241 MB/s |
 
-Open, from run r18 on commit 1452df5:
+Open, on commit 186f4c4 and later:
 
-- The rate switch and four-state checks on the netlist (slow and fast SDF)
-  stop with "SDF annotation incomplete": Icarus cannot match the SDF arcs
-  of spare cells whose inputs share one tie net. The netlist copy for
-  these runs must leave the spares out; this is not done. Both pass on the
-  RTL, so the rate switch target holds on the RTL only for this release.
-- `make power` for the other modes and idle, and `make spare-clock`, were
-  not run on r18. On r17 a spare flop hung on its nearest leaf that clocks
-  flops (under 150 um away for about half the spares, up to 608 um) left
-  the tree at 2.618 ns and 0.426 ns; on a leaf of gate copies it would
-  raise the skew to 0.823 ns (run record r17).
+- The release run: one `make signoff` with `--record` from a clean
+  checkout of one commit, then `signoff run --release` on the commit that
+  records it (design review rows V3 and V4). Until then `runs/signoff.csv`
+  is r18's record and the picture is r17's.
+- The netlist runs with the new copy have run on r19's routed database
+  only. Their rows stay in `signoff/pending` until the release run passes
+  them.
+- `make power` for every mode and load, `make spare-clock` and the hold
+  delay cell count on the release database (row V5). On r17 a spare flop
+  hung on its nearest leaf that clocks flops left the tree at 2.618 ns
+  and 0.426 ns; on a leaf of gate copies it would raise the skew to 0.823
+  ns (run record r17).
+- Each ECO round takes all fill out and puts it back, so its antenna
+  rounds route the whole block again. A build of commit 186f4c4 took 46
+  and 67 minutes for the two antenna rounds of its first ECO round, on a
+  loaded machine, and about 3 h 20 min to reach its last ECO round.
 - Using a spare of channel A takes that kind out of 150 um reach of part
   of the channel, since the channel has one row of groups.
-- Hold delay cells: not recounted on r18 (`signoff/pending`).
-- `signoff run --release` was not run for release 1.2.
+- The scan capture check runs with zero delay.
 
 ## Release 1.1
 

@@ -9,7 +9,7 @@ from collections import defaultdict
 
 POWER_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 CELL_COLUMNS = ["instance", "cell", "role", "clock_gate", "unit"]
-ROLES = {"clock_buffer", "clock_mux", "clock_gate", "register", "logic", "sram", "physical"}
+ROLES = {"clock_buffer", "clock_mux", "clock_gate", "register", "logic", "sram", "spare", "physical"}
 CLASSES = [
     ("clock_buffer", "clock buffers"),
     ("clock_mux", "clock muxes"),
@@ -19,6 +19,7 @@ CLASSES = [
     ("logic", "combinational logic"),
     ("delay", "hold delay cells"),
     ("sram", "SRAMs"),
+    ("spare", "spare cells, inputs tied"),
     ("physical", "tie, antenna and fill cells"),
 ]
 

@@ -51,6 +51,32 @@ foreach inst [$block getInsts] {
   dict set kind $inst [kind_of [$inst getMaster]]
 }
 
+# Spare cells
+# A cell whose every input is on a net driven by a tie cell never switches,
+# and a spare flop's clock pin is on such a net, so these cells count apart.
+foreach inst [$block getInsts] {
+  if {[dict get $kind $inst] ni {logic register gate}} {
+    continue
+  }
+  set inputs 0
+  set tied 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    incr inputs
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && [regexp {^sg13g2_tie} [[[$driver getInst] getMaster] getName]]} {
+        incr tied
+        break
+      }
+    }
+  }
+  if {$inputs && $tied == $inputs} {
+    dict set kind $inst spare
+  }
+}
+
 # Clock network
 # Every clock port is followed through the tree. A register or SRAM clock pin
 # ends a branch, a latch gate passes its clock on, and any other cell reached
@@ -184,7 +210,7 @@ foreach inst [$block getInsts] {
     set found sram
   }
   set owner [expr {[dict exists $unit $inst] ? [dict get $unit $inst] : [unit_of_name $name]}]
-  if {$found in {clock_buffer clock_mux clock_gate physical}} {
+  if {$found in {clock_buffer clock_mux clock_gate physical spare}} {
     set owner -
   }
   if {$found eq "logic" && ![dict exists $unit $inst]} {

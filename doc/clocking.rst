@@ -196,6 +196,48 @@ late at most sinks and early in channel A, which is why the channel is
 balanced 0.1 ns ahead. The flops of the rate mux and its synchronizers are
 clocked from the PLL ports through one buffer each.
 
+Release 1.2 builds the same tree, with the gates' test enable on
+``scan_en``. Routed and extracted, it reads 2.217 to 2.627 ns in HIGH and
+2.220 to 2.630 ns in LOW with 0.410 ns of skew (run r20).
+
+Spare flops
+-----------
+
+Each spare group holds a ``sg13g2_dfrbp_1`` whose clock pin sits on the
+group's tie cell, so the tree does not see it. A change that uses one must
+hang its clock pin on a net of the tree, and the choice of net decides
+what the flop costs the tree. ``make spare-clock`` tries every spare flop
+on the nearest leaf that clocks flops and on the nearest leaf of gate
+copies, one at a time on the routed database, and reports the spare's own
+arrival, the delay the extra load adds to the leaf's other sinks and the
+tree's insertion delay and skew with the spare on it.
+
+.. list-table:: Cost of one spare flop (run r20, HIGH, slow corner)
+   :header-rows: 1
+
+   * - leaf
+     - distance
+     - spare clocked at
+     - largest delay added at the leaf
+     - insertion, skew of the tree
+   * - nearest leaf that clocks flops
+     - 13 to 608 um, under 150 um for 41 of 78
+     - 2.221 to 2.590 ns
+     - 4 ps
+     - 2.627 ns, 0.410 ns (unchanged)
+   * - nearest leaf of gate copies
+     - 13 to 404 um
+     - 1.825 to 2.048 ns
+     - 2 ps
+     - 2.629 ns, up to 0.802 ns
+
+A spare flop must therefore go on a leaf that already clocks flops. A
+leaf of gate copies sits two buffers above the gated flops, and a spare
+there is clocked early enough to break the skew limit. The leaves have
+room under the fanout limit of 8 for one more pin. The figures are for
+the spare's own wire on estimated parasitics; a leaf several hundred um
+away adds a long wire, which the change must time after it is routed.
+
 Resets
 ======
 

@@ -465,8 +465,9 @@ Findings of the release 1.2 review
 
 The first build of release 1.2 (run r18) was read against what a release
 needs before it was recorded. Six points were found. None changes the
-function or the layout. V1 and V2 are fixed and shown on trial run r19,
-V6 in the documents, and V3 to V5 close with the release run.
+function or the layout. V1 and V2 are fixed and shown on trial run r19
+and run r20, V3 and V5 by run r20, V6 in the documents, and V4 with the
+release records of r20.
 
 .. list-table::
    :header-rows: 1
@@ -490,7 +491,7 @@ V6 in the documents, and V3 to V5 close with the release run.
        drives a load stops the copy, so a spare that a later change
        connects is never dropped silently.
      - the four netlist runs and their negative runs in ``make signoff``
-       (all passed on run r19's routed database); ``make
+       (all passed on runs r19 and r20); ``make
        check-netsim-copy-negative``
    * - V2
      - r18's log held one ``CHECK FAIL`` line each for the scan shift and
@@ -503,19 +504,19 @@ V6 in the documents, and V3 to V5 close with the release run.
        damage's own message, quotes it without the CHECK prefix, and ends
        on its own pass line. A passing sign-off log holds no ``CHECK FAIL``
        line.
-     - the logs of the netlist runs on run r19; the release run's log
+     - the log of run r20, with no ``CHECK FAIL`` line
    * - V3
      - r18's clone moved from commit c59e54e to 1452df5 before its ECO
        rounds, so no single commit rebuilds its database.
      - medium
      - r18 stays a build run. The release is one ``make signoff`` from a
        clean checkout of one commit.
-     - the release run (open)
+     - run record r20
    * - V4
      - r18 had no run record, and the README's picture was of r17.
      - low
-     - Run record r18 is written. The release run's record, and the
-       README's status, tables and picture from it, are open.
+     - Run records r18 and r20, and the README's status, tables and
+       picture from r20.
      - ``runs/``, README
    * - V5
      - Power by mode and load, the cost of clocking a spare flop and the
@@ -523,7 +524,7 @@ V6 in the documents, and V3 to V5 close with the release run.
      - medium
      - ``make power`` and ``make spare-clock`` on the release database,
        with the decap cells' leakage from the kit's typical Liberty.
-     - README, section Release 1.2 (open)
+     - README, section Release 1.2; run record r20
    * - V6
      - The README still said the design was 19% above the planned 31,000
        cells, while sign-off counts 31,507 at ``VF_CONTEXTS`` = 16.

@@ -225,6 +225,17 @@ beside this file.
      - 0 (detailed router)
      -
      - ``r19_netsim_copy_trial.rst``
+   * - r20
+     - 186f4c4
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS and all 29 own checks with
+       their negative runs; release 1.2
+     - +0.209 (sign-off, every mode and corner)
+     - 0
+     - +0.032 (sign-off, every mode and corner)
+     - 0
+     - 0 (DRC, the kit's main rules)
+     - 924,038
+     - ``r20_release_1_2_signoff.rst``
 
 The pictures in ``images/`` are written by ``flow/lib/image.tcl``
 (``make place`` for ``placed.png``, ``make image`` for ``final.png``).

@@ -13,42 +13,40 @@ scan, all on one layout.
 
 ![routed layout](runs/images/final.png)
 
-Release 1.2 is **not yet signed off**. Run r18 (`make signoff` from a
-clean clone of commit c59e54e, whose clone moved to commit 1452df5 before
-the ECO rounds) gave SIGNOFF PASS, but its netlist rate switch and
-four-state runs stopped on the SDF annotation of the spare cells, and no
-single commit rebuilds it. The simulation copy now leaves the tied spares
-out, and both netlist runs pass with it on the routed database of trial
-run r19 (see Release 1.2). The release needs one `make signoff` from a
-clean checkout of one commit, which has not been completed. Release 1.2
-adds spare cells, decap fill and clock gates whose enables scan capture
-tests, with no change of function. Release 1.1 (run r16, commit 26940c7)
-is the last signed-off release, and the table below gives its figures.
-Release 1.0 (run r10, commit 121d783) stays buildable from its commit too.
-The picture is of run r17, with its spare groups boxed in red.
+Release 1.2 is signed off. Run r20, `make signoff` from a clean checkout
+of commit 186f4c4 with no commit moved in, gave SIGNOFF PASS, and every
+own check and each of its negative runs passed, the rate switch and
+four-state runs on the netlist with slow and fast SDF among them.
+`signoff run --release` on commit f419e48, whose `runs/signoff.csv` is
+byte for byte r20's record, had not finished at this commit. Release
+1.2 adds spare cells, decap fill and clock gates whose enables scan
+capture tests, with no change of function. The table gives release 1.2's
+figures. Release 1.1 (run r16, commit 26940c7) and release 1.0 (run r10,
+commit 121d783) stay buildable from their commits. The picture is of run
+r20, with its 78 spare groups boxed in red.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup slack, high mode, slow corner, 5% OCV, extracted | 0 | +0.170 ns (`u_lookup.rd_vf[4]_reg` to `cp_proxy_reg`); +0.112 ns in release 1.0 | r16, sign-off |
-| setup slack, low and shift modes, slow corner | 0 | +2.743 ns | r16, sign-off |
-| hold slack, every mode, slow and fast | 0 | +0.044 ns (fast corner) | r16, sign-off |
+| setup slack, high mode, slow corner, 5% OCV, extracted | 0 | +0.209 ns; +0.170 ns in release 1.1 | r20, sign-off |
+| setup slack, low and shift modes, slow corner | 0 | +2.746 ns | r20, sign-off |
+| hold slack, every mode, slow and fast | 0 | +0.032 ns (fast corner) | r20, sign-off |
 | slew, capacitance and fanout limits | none over | none over at any corner; worst slew 0.566 ns of 0.595, worst load 282 fF of 300, clock slew 61.9 ps of 150 (typical) | r16, sign-off |
-| first-beat latency, IN to OUT register | at most 9 cycles | 8 cycles | r16, bench run workload |
-| last-beat latency, with the new CRC | at most 11 cycles | 9 cycles | r16, bench run workload |
-| sustained throughput, line bytes | at least 1,700 MB/s | 2,241 MB/s | r16, bench run workload |
+| first-beat latency, IN to OUT register | at most 9 cycles | 8 cycles | r20, bench run workload |
+| last-beat latency, with the new CRC | at most 11 cycles | 9 cycles | r20, bench run workload |
+| sustained throughput, line bytes | at least 1,700 MB/s | 2,241 MB/s | r20, bench run workload |
 | outline | 1.5:1 rectangle | core 1,905.12 by 1,270.08 um (1.500), die 1,924.32 by 1,285.20 um, fixed at RTL freeze | r06 to r16 |
 | starting utilization | 52% | 52.08% at RTL freeze, which sized the outline (r06); 54.73% at the floorplan and 58.85% placed with the gated RTL on that outline | r06, r16 |
-| size | about 31,000 cells planned (62,000 ceiling) | 37,014 cells synthesized at `VF_CONTEXTS` = 16, by sign-off's count; 956,084 um2 of cells placed | r16 |
-| coverage of the RTL | 90% of lines and branches | 100% of lines and branches | r16, sign-off |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 (28 of 30 and 19 of 20 by the locked bench alone, which is what binds at a release) | r16, sign-off |
-| clock insertion delay and skew, high and low | at most 2.7 ns and 0.6 ns | 2.053 to 2.613 ns (high), 2.074 to 2.634 ns (low), skew 0.560 ns, on the slow-corner SPEF with 12% more capacitance | r16, `make check-clock` |
-| static IR drop | at most 3% per rail | 0.215% (VDD), 0.139% (VSS), fed at the crossings of an assumed TopMetal2 grid, each supply every 200 um | r16, sign-off |
-| rate switch, RTL and netlist | within 8 slow cycles, no phase under 3.6 ns, frames match the model | RTL: 2.46 and 2.38 cycles, 3.636 ns; final netlist with slow-corner SDF: 2.48 and 2.39 cycles, 3.619 ns; with fast-corner SDF: 2.46 and 2.38 cycles, 3.629 ns; 33 frames match the model in each | r16, `make check-rate-switch check-rate-switch-netlist check-rate-switch-netlist-fast` |
-| no unknown control output after reset | none | none on the RTL and none on the final netlist with slow- and fast-corner SDF (`in_ready` after 260 cycles, `scan_out` at 0 with `scan_mode` low) | r16, `make check-four-state check-four-state-netlist check-four-state-netlist-fast` |
-| scan | 16 chains within 10% | 16 chains of 425 or 426 flops (6,809), every chain shifts on the final netlist, `scan_out` gated by `scan_mode` | r16, `make check-scan check-floorplan` |
-| DRC and LVS | clean | clean: the kit's main DRC rules and LVS (the SRAMs are black boxes, density was not checked) | r16, sign-off |
-| power, HIGH workload, typical corner (release 1.1 goal) | at most 66.2 mW, 20% under release 1.0 (no target in the specification) | 57.4 mW; 82.8 mW in release 1.0 | r16, sign-off |
-| power, HIGH idle, typical corner (release 1.1 goal) | at most 28.0 mW, half of release 1.0's 56.0 mW | 9.7 mW | r16, `make power` |
+| size | about 31,000 cells planned (62,000 ceiling) | 31,507 cells synthesized at `VF_CONTEXTS` = 16, by sign-off's count; 924,038 um2 of cells placed, spares among them | r20 |
+| coverage of the RTL | 90% of lines and branches | 100% of lines and branches | r20, sign-off |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 (28 of 30 and 19 of 20 by the locked bench alone, which is what binds at a release) | r16, sign-off; 29 of 30 in r20 |
+| clock insertion delay and skew, high and low | at most 2.7 ns and 0.6 ns | 2.217 to 2.627 ns (high), 2.220 to 2.630 ns (low), skew 0.410 ns, on the slow-corner SPEF with 12% more capacitance | r20, `make check-clock` |
+| static IR drop | at most 3% per rail | 0.227% at worst, fed at the crossings of an assumed TopMetal2 grid, each supply every 200 um | r20, sign-off |
+| rate switch, RTL and netlist | within 8 slow cycles, no phase under 3.6 ns, frames match the model | RTL: 2.46 and 2.38 cycles, 3.636 ns; final netlist with slow-corner SDF: 2.48 and 2.40 cycles, 3.617 ns; with fast-corner SDF: 2.46 and 2.38 cycles, 3.628 ns; 33 frames match the model in each | r20, `make check-rate-switch check-rate-switch-netlist check-rate-switch-netlist-fast` |
+| no unknown control output after reset | none | none on the RTL and none on the final netlist with slow- and fast-corner SDF (`in_ready` after 260 cycles) | r20, `make check-four-state check-four-state-netlist check-four-state-netlist-fast` |
+| scan | 16 chains within 10% | 16 chains of 425 or 426 flops (6,809), every chain shifts on the final netlist, `scan_out` gated by `scan_mode` | r20, `make check-scan check-floorplan` |
+| DRC and LVS | clean | clean: the kit's main DRC rules and LVS (the SRAMs are black boxes, density was not checked) | r20, sign-off |
+| power, HIGH workload, typical corner (release 1.1 goal) | at most 66.2 mW, 20% under release 1.0 (no target in the specification) | 57.4 mW; 82.8 mW in release 1.0 | r20, sign-off |
+| power, HIGH idle, typical corner (release 1.1 goal) | at most 28.0 mW, half of release 1.0's 56.0 mW | 9.5 mW | r20, `make power` |
 
 ## Status
 
@@ -108,7 +106,10 @@ Points for the user of the block:
 
 ## Release 1.2
 
-Release 1.2 prepares the base layers for a later change on the metal and
+Release 1.2 is the database of run r20: `make signoff` on commit 186f4c4
+from a clean checkout, SIGNOFF PASS with all 29 own checks and their
+negative runs, and `runs/signoff.csv` from its `--record`. Release 1.2
+prepares the base layers for a later change on the metal and
 via layers alone, and keeps the function, latency, pin order and outline
 of release 1.1. What changed:
 
@@ -149,35 +150,57 @@ of release 1.1. What changed:
   so a passing log holds no bare fail line (row V2, commits b79612c and
   acd7539). r18's two stray fail lines came from the scan negative runs.
 
-| figure | release 1.1 (r16) | run r18 |
-|---|---|---|
-| setup, hold at sign-off | +0.170, +0.044 ns | +0.209, +0.032 ns |
-| power, HIGH workload, typical (goal at most 66.2 mW) | 57.4 mW | 57.4 mW |
-| clock insertion, high and low, skew | 2.053 to 2.613, 2.074 to 2.634 ns, 0.560 ns | 2.217 to 2.627, 2.220 to 2.630 ns, 0.410 ns |
-| cells (sign-off's count), cell area | 37,014, 956,084 um2 | 31,507, 924,038 um2 |
-| latency, throughput | 8 and 9 cycles, 2,241 MB/s | 8 and 9 cycles, 2,241 MB/s |
+| figure | release 1.1 (r16) | release 1.2 (r20) | how measured |
+|---|---|---|---|
+| setup, hold at sign-off, every mode and corner | +0.170, +0.044 ns | +0.209, +0.032 ns | sign-off |
+| power, HIGH workload, typical and slow | 57.4, 46.8 mW | 57.4, 46.8 mW | `make power` |
+| power, HIGH idle, typical and slow | 9.7, 7.8 mW | 9.5, 7.6 mW | `make power` |
+| power, LOW mixed traffic, 2GFC rate and idle, typical | 27.9, 23.7, 4.9 mW | 27.9, 23.7, 4.8 mW | `make power` |
+| power, LOW mixed traffic, 2GFC rate and idle, slow | 22.7, 19.4, 4.0 mW | 22.8, 19.3, 3.9 mW | `make power` |
+| leakage, HIGH workload, typical | 0.014 mW | 0.060 mW, of which 0.046 mW in the decap cells (54,542 decap_8 at 791 pW and 6,823 decap_4 at 396 pW in the kit's typical Liberty) | `make power` |
+| clock insertion, HIGH and LOW, skew | 2.053 to 2.613, 2.074 to 2.634 ns, 0.560 ns | 2.217 to 2.627, 2.220 to 2.630 ns, 0.410 ns | `make check-clock` |
+| cells (sign-off's count), cell area | 37,014, 956,084 um2 | 31,507, 924,038 um2 | sign-off |
+| utilization by cells and macros, with decap | no fill report | 61.49%, 92.17% | last ECO round's fill report |
+| spares, decap | none | 78 groups, 1,326 cells, 18,115 um2; 61,365 decap cells, 742,246 um2, 93.0% of the fill | spare stage, fill report |
+| farthest logic cell from an unused spare | none | 135.9 um (inverter) to 120.7 um (clock gate), limit 150 um | `make check-spares` |
+| spare flop on the nearest leaf of flops, of gate copies | none | 2.627 ns and 0.410 ns (unchanged); 2.629 ns and 0.802 ns | `make spare-clock` |
+| scan capture: RTL gates seen with enable low and high, flops held and loaded | not run | 74 and 36 of 88, 7,317 and 4,025 | `make check-scan-capture` |
+| hold delay cells | 1,055 | 926 | `make power` breakdown |
+| `scan_en` setup and hold at the gates, worst | not timed | +0.453 ns (HIGH slow) and +1.003 ns (HIGH fast) on r18; every mode and corner passes on r20 | `make check-views` |
+| rate switch, RTL, slow and fast SDF: cycles and shortest phase | 2.46 and 2.38, 3.636 ns; 2.48 and 2.39, 3.619 ns; 2.46 and 2.38, 3.629 ns | 2.46 and 2.38, 3.636 ns; 2.48 and 2.40, 3.617 ns; 2.46 and 2.38, 3.628 ns | `make check-rate-switch`, `-netlist`, `-netlist-fast` |
+| latency, throughput | 8 and 9 cycles, 2,241 MB/s | 8 and 9 cycles, 2,241 MB/s | bench run workload |
 
-Open, on commit 186f4c4 and later:
+All power figures come from sign-off's power check on the routed netlist
+with extracted wires and the bench's activity, with the kit's typical and
+slow SRAM models. The make power runs used the cell list script of commit
+f419e48, which counts the tied spares apart (the script of 186f4c4 stopped
+on the unclocked spare flops). r20's sign-off figures are the same as
+r18's to the last digit, so the ECO rounds of r18's moved clone built the
+same database.
 
-- The release run: one `make signoff` with `--record` from a clean
-  checkout of one commit, then `signoff run --release` on the commit that
-  records it (design review rows V3 and V4). Until then `runs/signoff.csv`
-  is r18's record and the picture is r17's.
-- The netlist runs with the new copy have run on r19's routed database
-  only. Their rows stay in `signoff/pending` until the release run passes
-  them.
-- `make power` for every mode and load, `make spare-clock` and the hold
-  delay cell count on the release database (row V5). On r17 a spare flop
-  hung on its nearest leaf that clocks flops left the tree at 2.618 ns
-  and 0.426 ns; on a leaf of gate copies it would raise the skew to 0.823
-  ns (run record r17).
+Closed in release 1.2, on commit 186f4c4: design review rows U1 to U3 of
+the release 1.1 review and V1, V2, V3, V5 and V6 of the release 1.2
+review. Run r18 stays a build run.
+
+Open:
+
+- `signoff run --release` on commit f419e48 with r20's build had not
+  finished at this commit (design review row V4 closes with it).
+- Hold delay cells: 926 against release 1.0's 793 (`signoff/pending`).
 - Each ECO round takes all fill out and puts it back, so its antenna
-  rounds route the whole block again. A build of commit 186f4c4 took 46
-  and 67 minutes for the two antenna rounds of its first ECO round, on a
-  loaded machine, and about 3 h 20 min to reach its last ECO round.
+  rounds route the whole block again (46 and 67 minutes in r20's first
+  round, on a loaded machine).
 - Using a spare of channel A takes that kind out of 150 um reach of part
   of the channel, since the channel has one row of groups.
 - The scan capture check runs with zero delay.
+
+Release 1.2 rebuilds from its commit: check out 186f4c4 and run `make
+signoff`. Its final database, `build/ifr_engine/final.odb`, is where the
+next release's change on the metal and via layers starts; that release's
+sign-off configuration names it as the `start` of its `[frozen]` table, so
+sign-off's frozen check compares the base layers with it. The flow runs
+at a fixed thread count, and r18 and r20 built it with the same figures,
+but a byte-level comparison of two builds was not made.
 
 ## Release 1.1
 

@@ -58,7 +58,7 @@ order with `scan_out` gated by `scan_mode`, 78 fixed spare groups, one
 clock tree behind the rate mux and the test mux for all three modes, with
 each gate copied beside its flops, global and detailed routing on Metal2
 to Metal5, antenna repair, fill with decap cells, and ECO rounds on wires
-extracted as sign-off extracts them (runs r16 to r18).
+extracted as sign-off extracts them (run r20).
 `signoff/pending` holds one row of the project's own, the hold delay cells
 (see Release 1.2).
 
@@ -120,21 +120,21 @@ of release 1.1. What changed:
   31,507 cells against 37,014 by sign-off's count). Bench, coverage (100%
   of lines and branches) and mutants (29 of 30 and 20 of 20, 28 and 19 by
   the locked bench alone) are as in release 1.1. `make
-  check-scan-capture` passes on r18's netlist (74 gates of the RTL seen
-  with their enable low and 36 high, 7,325 flops held and 4,045 loaded)
+  check-scan-capture` passes on r20's netlist (74 gates of the RTL seen
+  with their enable low and 36 high, 7,317 flops held and 4,025 loaded)
   and its negative run, with the test enable on `scan_mode`, fails.
 - 78 spare groups on a 10 by 10 grid (floorplan notes, section Spare
   cells), 1,326 cells and 18,115 um2, about 2% of the cell area, fixed
   before the clock tree and never touched after. `make check-spares`
-  passes on r18 (farthest logic cell 135.9 um from a spare inverter, limit
+  passes on r20 (farthest logic cell 135.9 um from a spare inverter, limit
   150 um) and its negative runs fail.
-- Decap cells in the fill, placed before detailed routing: on r18 61,406
-  decap cells take 742,750 um2, 93.0% of the fill, and the kit's main DRC
-  rules found no marker. Utilization is 61.48% by cells (spares among
+- Decap cells in the fill, placed before detailed routing: on r20 61,365
+  decap cells take 742,246 um2, 93.0% of the fill, and the kit's main DRC
+  rules found no marker. Utilization is 61.49% by cells (spares among
   them) and macros, 92.17% with the decap cells.
 - The gates' test enable tree has a buffer of its own at the `scan_en`
   pin (commit a3894ef), after r17's models read `scan_en` 58 ps off the
-  netlist. `make check-views` passes on r18, with `scan_en` at the gates
+  netlist. `make check-views` passes on r20, with `scan_en` at the gates
   +0.453 ns setup and +1.003 ns hold at worst (HIGH slow and fast).
 - The netlist simulations leave out every cell whose inputs are all on
   tie nets and whose outputs have no load (the 936 tied spares), since
@@ -144,7 +144,7 @@ of release 1.1. What changed:
   drives a load (`make check-netsim-copy-negative`). On the routed
   database of trial run r19, before its ECO rounds, all eight netlist runs
   (rate switch and four-state, slow and fast SDF, each with its negative
-  run) passed with it.
+  run) passed with it, and so they did on r20.
 - Each own check's positive run ends on one pass line, and each negative
   run names the damaged copy's miss lines and ends on its own pass line,
   so a passing log holds no bare fail line (row V2, commits b79612c and
@@ -166,7 +166,7 @@ of release 1.1. What changed:
 | spare flop on the nearest leaf of flops, of gate copies | none | 2.627 ns and 0.410 ns (unchanged); 2.629 ns and 0.802 ns | `make spare-clock` |
 | scan capture: RTL gates seen with enable low and high, flops held and loaded | not run | 74 and 36 of 88, 7,317 and 4,025 | `make check-scan-capture` |
 | hold delay cells | 1,055 | 926 | `make power` breakdown |
-| `scan_en` setup and hold at the gates, worst | not timed | +0.453 ns (HIGH slow) and +1.003 ns (HIGH fast) on r18; every mode and corner passes on r20 | `make check-views` |
+| `scan_en` setup and hold at the gates, worst | not timed | +0.453 ns (HIGH slow) and +1.003 ns (HIGH fast) | `make check-views` |
 | rate switch, RTL, slow and fast SDF: cycles and shortest phase | 2.46 and 2.38, 3.636 ns; 2.48 and 2.39, 3.619 ns; 2.46 and 2.38, 3.629 ns | 2.46 and 2.38, 3.636 ns; 2.48 and 2.40, 3.617 ns; 2.46 and 2.38, 3.628 ns | `make check-rate-switch`, `-netlist`, `-netlist-fast` |
 | latency, throughput | 8 and 9 cycles, 2,241 MB/s | 8 and 9 cycles, 2,241 MB/s | bench run workload |
 

@@ -116,5 +116,8 @@ Release run
 
 ``signoff run signoff/ifr_engine.toml --release`` on commit f419e48,
 whose ``runs/signoff.csv`` is r20's record, with r20's build and the
-project's folder so that the lock applies, had not finished when this
-record was written.
+project's folder so that the lock applies (23 min)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ifr_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults

@@ -18,7 +18,8 @@ of commit 186f4c4 with no commit moved in, gave SIGNOFF PASS, and every
 own check and each of its negative runs passed, the rate switch and
 four-state runs on the netlist with slow and fast SDF among them.
 `signoff run --release` on commit f419e48, whose `runs/signoff.csv` is
-byte for byte r20's record, had not finished at this commit. Release
+byte for byte r20's record, with r20's build gave SIGNOFF PASS (30 checks
+passed, the lock and the record among them). Release
 1.2 adds spare cells, decap fill and clock gates whose enables scan
 capture tests, with no change of function. The table gives release 1.2's
 figures. Release 1.1 (run r16, commit 26940c7) and release 1.0 (run r10,
@@ -179,13 +180,10 @@ r18's to the last digit, so the ECO rounds of r18's moved clone built the
 same database.
 
 Closed in release 1.2, on commit 186f4c4: design review rows U1 to U3 of
-the release 1.1 review and V1, V2, V3, V5 and V6 of the release 1.2
-review. Run r18 stays a build run.
+the release 1.1 review and V1 to V6 of the release 1.2 review. Run r18 stays a build run.
 
 Open:
 
-- `signoff run --release` on commit f419e48 with r20's build had not
-  finished at this commit (design review row V4 closes with it).
 - Hold delay cells: 926 against release 1.0's 793 (`signoff/pending`).
 - Each ECO round takes all fill out and puts it back, so its antenna
   rounds route the whole block again (46 and 67 minutes in r20's first

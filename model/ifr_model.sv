@@ -567,11 +567,18 @@ package ifr_model_pkg;
           // a count of 0 passes the payload unchanged
           list_end = payload + 4 * (offset + (listed_count - 1) * stride) + 3;
           if (listed_count > MAX_LISTED || (stride == 0 && listed_count > 1) ||
-              (listed_count > 0 && (list_end > LIST_LAST_BYTE || list_end >= length - 4))) begin
+              (listed_count > 0 && list_end > LIST_LAST_BYTE)) begin
             to_processor = 1'b1;
           end else begin
-            for (int listed = 0; listed < listed_count; listed++)
+            // A list that reaches the CRC word ends there, and the words before it are
+            // still looked up.
+            for (int listed = 0; listed < listed_count; listed++) begin
+              if (payload + 4 * (offset + listed * stride) + 3 >= length - 4) begin
+                to_processor = 1'b1;
+                break;
+              end
               listed_at.push_back(payload + 4 * (offset + listed * stride) + 1);
+            end
           end
         end else if (action != ACTION_PASS) begin
           to_processor = 1'b1;

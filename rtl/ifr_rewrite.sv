@@ -205,7 +205,7 @@ module ifr_rewrite
   logic [5:0] first_word;
   logic [2:0] count_less_one;
   logic [6:0] span;
-  logic [6:0] last_word;
+  logic [7:0] last_word;
   logic       list_too_long;
 
   assign offset         = tp_data[28:24];
@@ -214,11 +214,12 @@ module ifr_rewrite
   assign count_less_one = 3'(count - 4'd1);
   assign first_word     = {3'd0, frame_old_ext, 1'b0} + 6'd6 + {1'b0, offset};
   assign span           = {4'd0, count_less_one} * {3'd0, stride};
-  assign last_word      = {1'b0, first_word} + span;
+  assign last_word      = {2'd0, first_word} + {1'b0, span};
 
-  // A count of 0 is a pass, whatever the offset and stride say.
+  // A count of 0 is a pass, whatever the offset and stride say. The last word
+  // reaches frame word 146, so its sum takes eight bits.
   assign list_too_long = count != 4'd0
-                      && (count > 4'd8 || (stride == 4'd0 && count > 4'd1) || last_word > 7'd23);
+                      && (count > 4'd8 || (stride == 4'd0 && count > 4'd1) || last_word > 8'd23);
 
   // listed-word walk
   logic [4:0] word;
@@ -234,6 +235,7 @@ module ifr_rewrite
   logic       beyond_next;
   logic       walk_issue;
   logic       walk_cut;
+  logic       walk_done;
   logic       same_beat_next;
   logic [15:0][7:0] pa_byte;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -252,6 +254,7 @@ module ifr_rewrite
                    || (in_next && beyond_next)
                    || (state == WALK && end_taken && word_beat > pa_index);
   assign walk_issue = (in_pa && !beyond_pa) || (in_next && !beyond_next) || in_early;
+  assign walk_done  = walk_cut || (walk_issue && remaining == 4'd1);
 
   assign same_beat_next = next_word[5:2] == {1'b0, word_beat};
 
@@ -299,15 +302,20 @@ module ifr_rewrite
 
   // PA holds from the code beat until the walk has started, then while early
   // words are issued, and then while a listed word in the PA beat is still to be
-  // issued.
+  // issued. The end beat also stays at PA until the walk is done, because the
+  // cut of a list past the end beat reads its index, and a frame right behind
+  // it would load PA with its own index.
   logic waiting;
   logic early_hold;
+  logic end_hold;
 
   assign waiting    = (state == TEMPLATE && template_rewrite) || state == WAIT || state == DECODE;
   assign early_hold = state == WALK && pa_valid && !pa.slot
                    && word_beat < pa_index && remaining != 4'd1;
+  assign end_hold   = state == WALK && pa_valid && !pa.slot && pa.beat.last && !walk_done;
   assign hold_pa    = (waiting && pa_valid && !pa.slot && pa_index >= code_beat)
                    || early_hold
+                   || end_hold
                    || (in_pa && !beyond_pa && remaining != 4'd1 && same_beat_next);
 
   // frame resolution
@@ -334,7 +342,7 @@ module ifr_rewrite
       resolve    = count == 4'd0 || list_too_long;
       resolve_cp = list_too_long;
     end else if (state == WALK) begin
-      resolve        = walk_cut || (walk_issue && remaining == 4'd1);
+      resolve        = walk_done;
       resolve_cp     = walk_cut;
       resolve_walked = 1'b1;
       if (!walk_cut) begin

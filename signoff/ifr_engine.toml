@@ -63,6 +63,13 @@ top = "config_stall_tb"
 files = ["model/ifr_model.sv", "tb/ifr_frames.sv", "tests/config_stall/config_stall_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
+# Rewrite requests whose lists end past the end beat, with a frame right behind, or
+# past frame byte 512
+[[extra_bench]]
+top = "rewrite_walk_tb"
+files = ["model/ifr_model.sv", "tb/ifr_frames.sv", "tests/rewrite_walk/rewrite_walk_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # The power check measures other modes, corners and loads by -D (make
 # power-signoff), and the main run takes the defaults.
 [vars]

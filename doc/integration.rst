@@ -260,7 +260,8 @@ streams idle:
    engine returns each frame it takes as one egress frame, in order, so a
    count of frames in and out tells when it is drained.
 #. It changes ``rate_sel`` and switches its own stream clock on the same
-   select.
+   select. ``rate_sel`` then holds for at least 8 cycles of
+   ``pll_div2_clk``.
 #. It waits 8 cycles of ``pll_div2_clk`` (116.4 ns), the specification's
    bound for the switch, before it offers beats again.
 

@@ -599,7 +599,8 @@ where two requests can meet on one entry or resource.
    * - a configuration frame with a bad CRC, or an EOF other than EOFn or
        EOFt
      - Nothing is written. The reply still carries the read data and the
-       status bytes, with an invalid EOF.
+       status bytes. Its EOF is made invalid only after a bad CRC, as for
+       every frame.
    * - header lookups, listed-ID lookups and configuration reads on the
        table port
      - One request enters the table port in a cycle. The header lookup of
@@ -614,7 +615,9 @@ where two requests can meet on one entry or resource.
        egress context.
    * - a counter increment and a configuration write of that counter in
        one cycle
-     - The write wins and the increment is lost.
+     - A counter write follows the increments of every frame ahead of its
+       configuration frame and precedes those of every frame behind it, so
+       no increment is lost.
    * - a counter read and the increments of the frames just ahead of the
        configuration frame
      - The read returns the count with the increments of every frame ahead

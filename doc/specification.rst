@@ -202,9 +202,11 @@ Bit numbers below are those of the big-endian header words.
 
 The parser looks at frame byte 0 and, if that starts an extended header,
 at byte 8. A frame has zero, one or two extended headers, in either order.
-A third is not looked for: byte 16 is then taken as the frame header's
-R_CTL. The old extended header length is called O (0, 8 or 16 bytes) below,
-and the frame header starts at frame byte O.
+If both are of one kind, the first gives the VF_ID, priority and hop
+count, and both are removed. A third is not looked for: byte 16 is then
+taken as the frame header's R_CTL. The old extended header length is
+called O (0, 8 or 16 bytes) below, and the frame header starts at frame
+byte O.
 
 CRC
 ===
@@ -495,11 +497,12 @@ template.
 
 The following frames go to the control processor without a template:
 link-service replies (R_CTL 0x23 and TYPE 0x01, which include LS_ACC and
-LS_RJT), name-server responses (TYPE 0x20 with code bit 15 set, such as
-FS_ACC and FS_RJT), link-service and name-server frames whose SOF does
-not start a sequence (the later frames of a multi-frame sequence), and
-requests whose command code is not wholly before the CRC word. The engine
-keeps no exchange state, so it cannot tell what a reply lists.
+LS_RJT), name-server responses (R_CTL 0x02 or 0x03, TYPE 0x20 and code
+bit 15 set, such as FS_ACC and FS_RJT), link-service and name-server
+frames whose SOF does not start a sequence (the later frames of a
+multi-frame sequence), and requests whose command code is not wholly
+before the CRC word. The engine keeps no exchange state, so it cannot tell
+what a reply lists.
 
 The command code lies in one 32-bit word, frame bytes O + 24 to O + 27 of a
 link-service request and O + 32 to O + 35 of a name-server request. The
@@ -524,15 +527,20 @@ The template's action then decides:
 A rewrite template with count 0 acts as pass. A rewrite becomes a control
 processor action when the count is above 8, when the stride is 0 while the
 count is above 1, when the last listed word ends beyond frame byte 95, or
-when a listed word is the CRC word or lies beyond it.
+when a listed word is the CRC word or lies beyond it. A template refused
+for its count, stride or byte-95 limit makes no listed lookup. When a
+listed word is the CRC word or lies beyond it, the listed words before it
+are still looked up and counted.
 
 A listed ID is translated like this. If it is a proxy ID of the ingress
 fabric, it is looked up in P2R at its bits 8:0, and the entry must be valid
 with a destination VF_ID equal to the frame's. The ID becomes the entry's
 real N_Port ID. Otherwise it is looked up in R2P with the key {ingress
-VF_ID, ID}, and it becomes {egress domain, egress area, proxy index}. A
-miss or an uncorrectable error on any listed ID makes the whole frame an
-exception, unchanged.
+VF_ID, ID}, and it becomes {egress domain, egress area, proxy index}.
+Every listed ID reads the P2R entry at its bits 8:0 and the four R2P
+entries of {ingress VF_ID, ID}. An error in any of them counts, and an
+uncorrectable one makes the frame an exception. A miss on any listed ID
+also makes the whole frame an exception, unchanged.
 
 Configuration
 =============
@@ -614,8 +622,9 @@ bits. A raw read returns the stored word. Reads happen as the frame passes,
 so they see the state from before the frame. Writes are held until the end
 beat has passed the CRC check with EOFn or EOFt, and are then committed in
 command order before the next frame is looked up. A configuration frame
-with a bad CRC or another EOF writes nothing. Its reply still carries the
-read data and the status, with an invalid EOF.
+with a bad CRC or another EOF writes nothing. The reply still carries the
+read data and the status bytes. Its EOF is made invalid only after a bad
+CRC, as for every frame.
 
 .. list-table:: Status byte
    :header-rows: 1
@@ -633,7 +642,8 @@ read data and the status, with an invalid EOF.
    * - 0x04
      - read found an uncorrectable error (the data is as decoded)
 
-At most four commands are executed per frame. Opcode 0 returns status 0
+At most four commands are executed per frame. Every command after the
+fourth returns status 0x03, whatever its opcode. Opcode 0 returns status 0
 and does nothing. A command is only executed if its beat is a full beat
 before the end beat. A beat that is not, the end beat itself, is returned
 unchanged. The reply is the same frame with ``out_cp`` set, the
@@ -659,8 +669,8 @@ Counters
 
 A lookup is the header lookup of a frame or the lookup of one listed
 payload ID. Every frame but a configuration frame gets a header lookup, and
-the listed IDs of a rewrite template are looked up, even where the frame
-turns out to be an exception, and all of these lookups count.
+the listed IDs that section Payload rewrite names are looked up even where
+the frame turns out to be an exception. All of these lookups count.
 Configuration reads are not counted. The counters are 16 bits,
 saturate at 0xFFFF and reset to zero.
 
@@ -727,7 +737,8 @@ running from the new source, within 8 cycles of ``pll_div2_clk`` after
 ``rate_sel`` changes, in both directions, and no high or low phase of
 ``eng_clk`` is shorter than 3.6 ns. The engine's state is kept across the
 switch. The buffer manager switches only with the engine drained and idle,
-and changes its own clock on the same select.
+and changes its own clock on the same select. ``rate_sel`` then holds for
+at least 8 cycles of ``pll_div2_clk``.
 
 Test mode
 =========

@@ -59,7 +59,9 @@ written (T1 to T3, in the last section).
        S5). A list of more than eight IDs, or one that ends beyond frame
        byte 95, takes the control processor action.
      - ``rewrite`` (miss and double error on the last of eight IDs, nine
-       IDs, a list ending at byte 96)
+       IDs, a list ending at byte 96); extra bench ``rewrite_walk_tb``
+       (last listed word at or past frame byte 512, with 0, 8 and 16 header
+       bytes)
    * - R5
      - ADISC's LS_ACC carries the responder's real ID where a PLOGI
        accept carries its Port_Name. One template for code 0x02 is wrong for
@@ -145,10 +147,13 @@ written (T1 to T3, in the last section).
        first beat waiting for results that never came, or took the next
        frame's bytes as IDs.
      - high
-     - When the end beat reaches the parse window with listed words still
-       missing, or a listed word is the CRC word, the list ends and the frame
-       takes the control processor action.
-     - ``rewrite``
+     - The end beat stays in the parse window until the list is walked.
+       When listed words are still missing there, or a listed word is the
+       CRC word, the list ends and the frame takes the control processor
+       action.
+     - ``rewrite``; extra bench ``rewrite_walk_tb`` (lists one or two beats
+       past the end beat of a request with two extended headers, with 0 to
+       6 idle cycles before the frame behind)
    * - S4
      - The later frames of a multi-frame name-server reply were parsed as if
        they began with a command code.
@@ -184,9 +189,10 @@ written (T1 to T3, in the last section).
        each with a rewrite template set at the index that the CRC bytes
        select, between two rewrite frames)
 
-Names in code font are runs of the top-level testbench. A fix counts as
-shown when its run passes. All twelve runs pass on the RTL, in every CI
-build. R8 is shown by the bench's reset run, which leaves test mode and
+Names in code font are runs of the top-level testbench, or the extra
+bench ``rewrite_walk_tb``, which sign-off's coverage and mutant checks run
+beside it. A fix counts as shown when its run passes. All twelve runs and
+both seeds of the extra bench pass on the RTL, in every CI build. R8 is shown by the bench's reset run, which leaves test mode and
 sees ``in_ready`` rise only after the initialization, and by the scan
 shift simulation of the final netlist (``make check-scan``, run r07), which
 leaves SHIFT with every flop at one and sees ``in_ready`` rise 260 cycles

@@ -92,8 +92,12 @@ S_ID of a frame with two extended headers are in its second beat. PA also
 holds a first beat while configuration writes are being committed and for
 one cycle after the last commit, a rewrite frame's command beat while it
 waits for its template, a beat while listed IDs in it are still to be
-looked up, and a counter read's command beat until the first beat of
-every frame ahead, and its own, has left MT.
+looked up, a rewrite frame's end beat until its list is walked, and a
+counter read's command beat until the first beat of every frame ahead, and
+its own, has left MT. The end beat waits because a list that reaches past
+it is cut by comparing the list's next beat with the end beat's index in
+PA, and a frame right behind, with no slot between, would put its own
+first beat there.
 
 MT holds a first beat until the frame's treatment is decided: its header
 result is in, its template action is known if it is a link-service or

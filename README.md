@@ -370,7 +370,7 @@ A stage is redone only when the content of its inputs changes.
 | `rtl/` | SystemVerilog of `ifr_engine`, one module per file |
 | `model/` | the frame-level reference model used by the bench |
 | `tb/` | the self-checking top-level bench and frame builders |
-| `tests/` | benches of the own checks (rate switch, four-state, scan shift and capture, read-zero, power) and the extra configuration bench |
+| `tests/` | benches of the own checks (rate switch, four-state, scan shift and capture, read-zero, power) and the extra configuration and rewrite-walk benches |
 | `constraints/` | SDC for the modes high, low and shift |
 | `flow/` | the Tcl flow library and the block's setup, floorplan, clock and ECO files |
 | `mk/` | make rules of the later stages and the own checks |

@@ -16,7 +16,8 @@ GDS_INPUTS := $(BUILD)/final.odb flow/lib/gds.py
 
 # The ECO rounds are the entries of eco_rounds in the ECO settings, one a
 # line. Each reads the database before it (routed for the first) with the
-# wires extracted from it, and the last one writes final.
+# wires extracted from it. The last one writes final, which is kept as
+# final_rounds for the antenna stage, and that stage writes final.
 ECO_ROUNDS := $(shell sed -n '/^set eco_rounds {$$/,/^}$$/s/^  \([a-z0-9_]*\) .*/\1/p' $(ECO_SETTINGS))
 ifneq ($(lastword $(ECO_ROUNDS)),final)
 $(error the last ECO round in $(ECO_SETTINGS) must be final, not "$(lastword $(ECO_ROUNDS))")
@@ -46,11 +47,22 @@ $(BUILD)/$(1)_extract.stamp: $(BUILD)/$(1).odb FORCE
 $(BUILD)/$(2).stamp: $(BUILD)/$(1).spef FORCE
 	$$(call stamp,$$@,$(BUILD)/$(1).odb $(BUILD)/$(1)_slow.spef $(BUILD)/$(1)_fast.spef $(ECO_SCRIPTS))
 
-$(BUILD)/$(2).odb: $(BUILD)/$(2).stamp
+$(BUILD)/$(call eco_file,$(2)).odb: $(BUILD)/$(2).stamp
 	$$(call run,$(if $(filter eco%,$(2)),$(2),eco_$(2)),env ECO_STEP=repair ECO_INPUT=$(1) ECO_OUTPUT=$(2) $$(ROUTE_OPENROAD) flow/$(DESIGN)/eco.tcl)
+	$(if $(filter final,$(2)),mv $(BUILD)/final.odb $(BUILD)/final_rounds.odb && mv $(BUILD)/final.def $(BUILD)/final_rounds.def)
 endef
+eco_file = $(if $(filter final,$(1)),final_rounds,$(1))
 $(foreach pair,$(join $(ECO_INPUTS),$(ECO_ROUNDS:%=:%)),\
   $(eval $(call eco_round,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
+
+# Antenna faults that the last round left, mended round their pins alone
+ANTENNA_INPUTS := $(BUILD)/final_rounds.odb flow/$(DESIGN)/antenna.tcl flow/lib/common.tcl $(FLOW_SETUP)
+
+$(BUILD)/antenna.stamp: $(BUILD)/final_rounds.odb FORCE
+	$(call stamp,$@,$(ANTENNA_INPUTS))
+
+$(BUILD)/final.odb: $(BUILD)/antenna.stamp
+	$(call run,antenna,$(ROUTE_OPENROAD) flow/$(DESIGN)/antenna.tcl)
 
 # The kit's technology file and layouts are read in place. The Python must
 # have the klayout module.

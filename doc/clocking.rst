@@ -198,7 +198,9 @@ clocked from the PLL ports through one buffer each.
 
 Release 1.2 builds the same tree, with the gates' test enable on
 ``scan_en``. Routed and extracted, it reads 2.217 to 2.627 ns in HIGH and
-2.220 to 2.630 ns in LOW with 0.410 ns of skew (run r20).
+2.220 to 2.630 ns in LOW with 0.410 ns of skew (run r20). Release 1.3
+builds it again on the repaired RTL, and it reads 2.131 to 2.635 ns in
+HIGH and 2.135 to 2.638 ns in LOW with 0.504 ns of skew (run r23).
 
 Spare flops
 -----------
@@ -212,7 +214,7 @@ copies, one at a time on the routed database, and reports the spare's own
 arrival, the delay the extra load adds to the leaf's other sinks and the
 tree's insertion delay and skew with the spare on it.
 
-.. list-table:: Cost of one spare flop (run r20, HIGH, slow corner)
+.. list-table:: Cost of one spare flop (run r23, HIGH, slow corner)
    :header-rows: 1
 
    * - leaf
@@ -221,15 +223,15 @@ tree's insertion delay and skew with the spare on it.
      - largest delay added at the leaf
      - insertion, skew of the tree
    * - nearest leaf that clocks flops
-     - 13 to 608 um, under 150 um for 41 of 78
-     - 2.221 to 2.590 ns
+     - 14 to 596 um, under 150 um for 45 of 78
+     - 2.135 to 2.500 ns
      - 4 ps
-     - 2.627 ns, 0.410 ns (unchanged)
+     - 2.635 ns, 0.504 ns (unchanged)
    * - nearest leaf of gate copies
-     - 13 to 404 um
-     - 1.825 to 2.048 ns
+     - 9 to 458 um
+     - 1.842 to 2.087 ns
      - 2 ps
-     - 2.629 ns, up to 0.802 ns
+     - 2.637 ns, up to 0.793 ns
 
 A spare flop must therefore go on a leaf that already clocks flops. A
 leaf of gate copies sits two buffers above the gated flops, and a spare

@@ -9,8 +9,8 @@ select and scan pins enter at the middle of its south edge. Each instance
 has a separate ``rate_sel``, which it shares with its group's buffer
 manager, and separate reset and scan connections. What the ports carry is
 in the interface description. This note gives what the top needs to place,
-feed, clock and time the block, with the figures of the r16 release
-database.
+feed, clock and time the block, with the figures of the release 1.3
+database (run r23).
 
 Pins
 ====
@@ -58,7 +58,7 @@ into the block from the die edge. The pins sit on the 0.48 um Metal2 track
 grid, so their spacing on the north edge alternates between 6.24 and
 6.72 um.
 
-.. list-table:: Pin positions on the r16 database (centres, die origin at the south-west corner)
+.. list-table:: Pin positions on the r23 database (centres, die origin at the south-west corner)
    :header-rows: 1
 
    * - edge
@@ -113,18 +113,18 @@ as the engine.
 
 The neighbouring block's budget takes the engine's insertion delay, from
 its clock pins to every flip-flop and SRAM, as at most 2.7 ns in HIGH and
-LOW. On the routed r16 database the clock check (``make check-clock``, on
-the slow-corner SPEF with 12% more capacitance) measured 2.053 to 2.613 ns
-in HIGH and 2.074 to 2.634 ns in LOW, with 0.560 ns of skew. Sign-off's
-clock check on the same database reported a mean arrival of 2.331 ns and
-0.186 ns of skew at the registers in HIGH at the slow corner. The figure
+LOW. On the routed r23 database the clock check (``make check-clock``, on
+the slow-corner SPEF with 12% more capacitance) measured 2.131 to 2.635 ns
+in HIGH and 2.135 to 2.638 ns in LOW, with 0.504 ns of skew. Sign-off's
+clock check on the same database reported a mean arrival of 2.367 ns and
+0.212 ns of skew at the registers in HIGH at the slow corner. The figure
 that matters for the buffer manager is the arrival at the 436 registers
 behind the stream ports, which the table gives with the mean over all 6,811
 engine registers. Each register counts midway between its early and late
 arrival, with the 5% derates, from a ``pll_clk`` or ``pll_div2_clk`` edge
 at the block's pin.
 
-.. list-table:: Arrival of the clock at the engine registers (r16, ``make views``, extracted SPEF)
+.. list-table:: Arrival of the clock at the engine registers (r23, ``make views``, extracted SPEF)
    :header-rows: 1
 
    * - mode
@@ -134,34 +134,34 @@ at the block's pin.
      - stream port registers, earliest early and latest late (ns)
    * - HIGH
      - slow
-     - 2.330
-     - 2.174 to 2.408
-     - 2.036 and 2.567
+     - 2.366
+     - 2.193 to 2.459
+     - 2.055 and 2.619
    * - HIGH
      - fast
-     - 0.982
-     - 0.932 to 1.012
-     - 0.869 and 1.085
+     - 1.006
+     - 0.948 to 1.043
+     - 0.884 and 1.116
    * - LOW
      - slow
-     - 2.351
-     - 2.195 to 2.429
-     - 2.057 and 2.588
+     - 2.371
+     - 2.197 to 2.463
+     - 2.060 and 2.623
    * - LOW
      - fast
-     - 0.989
-     - 0.939 to 1.020
-     - 0.876 and 1.092
+     - 1.008
+     - 0.950 to 1.045
+     - 0.887 and 1.118
    * - SHIFT
      - slow
-     - 2.177
-     - 2.020 to 2.254
-     - 1.900 and 2.396
+     - 2.202
+     - 2.028 to 2.295
+     - 1.908 and 2.437
    * - SHIFT
      - fast
-     - 0.914
-     - 0.863 to 0.944
-     - 0.808 and 1.009
+     - 0.935
+     - 0.876 to 0.971
+     - 0.821 and 1.037
 
 Port budgets
 ============
@@ -198,30 +198,30 @@ arrival lies nearest the mean of all registers at both corners.
      - 16.0, 0.3
      - 16.0, -0.3
 
-On r16 the reference register is ``out_data[22]_reg``, one of the stream
-port registers, in all three modes. OpenSTA takes its late arrival for the
+On r23 the reference register is ``u_lookup.u_context.contexts[80]_reg``,
+a bit of the context table, in all three modes. OpenSTA takes its late arrival for the
 maximum delays and its early arrival for the minimum ones.
 
-.. list-table:: Arrival at the reference register (r16)
+.. list-table:: Arrival at the reference register (r23)
    :header-rows: 1
 
    * - mode
      - slow corner, early and late (ns)
      - fast corner, early and late (ns)
    * - HIGH
-     - 2.178 and 2.483
-     - 0.912 and 1.050
+     - 2.210 and 2.522
+     - 0.935 and 1.077
    * - LOW
-     - 2.198 and 2.504
-     - 0.920 and 1.058
+     - 2.215 and 2.525
+     - 0.937 and 1.079
    * - SHIFT
-     - 2.041 and 2.311
-     - 0.852 and 0.974
+     - 2.064 and 2.339
+     - 0.871 and 0.998
 
-For example, on r16 in HIGH at the slow corner an input launched by the
+For example, on r23 in HIGH at the slow corner an input launched by the
 buffer manager must reach the engine's pin no later than
-2.483 + 2.909 = 5.392 ns after the ``pll_clk`` edge at the block's pin, and
-no earlier than 2.178 + 0.3 = 2.478 ns after it.
+2.522 + 2.909 = 5.431 ns after the ``pll_clk`` edge at the block's pin, and
+no earlier than 2.210 + 0.3 = 2.510 ns after it.
 
 Inputs are driven by an ``sg13g2_buf_4`` and outputs drive 10 fF.
 ``rate_sel`` and ``rst_n`` have no port budget. They are asynchronous and
@@ -240,7 +240,7 @@ initialization has written all 256 addresses of each table macro,
 ``in_ready`` and ``out_valid`` are low. ``in_ready`` is first seen high after
 the 260th rising edge of ``eng_clk`` that follows the rise of ``rst_n``
 (interface description, section Reset, initialization and test mode). On
-the r16 final netlist the four-state check saw ``in_ready`` rise 260 cycles
+the r23 final netlist the four-state check saw ``in_ready`` rise 260 cycles
 after the release of reset. The scan shift check counted 261 ``pll_clk``
 cycles on leaving SHIFT, which passes through the same reset. It counts
 from the fall of ``scan_mode``, one cycle before the rise of ``rst_n``, and
@@ -266,8 +266,8 @@ streams idle:
    bound for the switch, before it offers beats again.
 
 The rate mux stops the running clock, low, before it starts the other, so
-``eng_clk`` never has a phase under 3.6 ns. On the r16 final netlist with
-slow-corner SDF delays the switch took 2.48 slow cycles to LOW and 2.39
+``eng_clk`` never has a phase under 3.6 ns. On the r23 final netlist with
+slow-corner SDF delays the switch took 2.48 slow cycles to LOW and 2.40
 back, and the shortest phase was 3.619 ns (``make
 check-rate-switch-netlist``).
 
@@ -303,7 +303,7 @@ Scan
 ====
 
 There are 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, each of 425
-or 426 flip-flops on r16 (6,809 in all). The rate mux and the reset
+or 426 flip-flops on r23 (6,809 in all). The rate mux and the reset
 synchronizers are not on the chains.
 
 .. list-table::
@@ -362,7 +362,7 @@ north to south over the core. Each supply has a strap every 75.6 um, and
 the two supplies alternate 37.8 um apart. The block uses no TopMetal2, and
 its LEF leaves TopMetal1 free between the straps.
 
-.. list-table:: Supply straps (r16)
+.. list-table:: Supply straps (r23)
    :header-rows: 1
 
    * - supply
@@ -390,9 +390,9 @@ lower edge and the first ``VSS`` strap 200 um above it. Each such strap
 connects to every TopMetal1 strap of its supply that it crosses. That gives
 154 feed points on ``VDD`` and 156 on ``VSS``, which sign-off takes as the
 supply sources (``signoff/ifr_engine.feeds.toml``, written by ``make
-feed-points``). On the release 1.1 database (run r16), at its workload
-power of 57.4 mW, sign-off measured 0.215% (2.58 mV) of static drop on
-``VDD`` and 0.139% (1.67 mV) on ``VSS`` at that pitch. With every strap fed
+feed-points``). On the release 1.3 database (run r23), at its workload
+power of 58.6 mW, sign-off measured 0.211% (2.53 mV) of static drop on
+``VDD`` and 0.149% (1.78 mV) on ``VSS`` at that pitch. With every strap fed
 over its whole length, the release 1.0 database gave 0.114% (run r10). A
 coarser pitch must be measured again, and the top must hold its own drop
 to the chip's supply within what the block leaves of the 3%.
@@ -428,10 +428,10 @@ The typical corner is 1.2 V and 25 C, the slow corner 1.08 V and 125 C.
 Leakage is under 0.1 mW at either corner, so the slow corner reads lower
 with its lower supply.
 
-Release 1.1, with its register clock gates, gave by the same check (run
-r16, the released database):
+Release 1.3, with the register clock gates of release 1.1, gave by the
+same check (run r23, the released database):
 
-.. list-table:: Power of release 1.1 in mW (r16)
+.. list-table:: Power of release 1.3 in mW (r23)
    :header-rows: 1
 
    * - load
@@ -440,25 +440,25 @@ r16, the released database):
      - LOW, typical
      - LOW, slow
    * - saturated workload (LOW: the bench's mixed traffic)
-     - 57.4
-     - 46.8
-     - 27.9
-     - 22.7
+     - 58.6
+     - 47.8
+     - 28.5
+     - 23.3
    * - 2GFC group rate (850 MB/s of line bytes)
      -
      -
-     - 23.7
-     - 19.4
+     - 24.2
+     - 19.8
    * - idle, clocks running, no frame
-     - 9.7
-     - 7.8
-     - 4.9
-     - 4.0
+     - 10.0
+     - 8.0
+     - 5.1
+     - 4.1
 
 Idle power is now almost all in the clock tree above the gates and in the
 gates themselves, so it scales with the clock frequency: LOW idles at half
 of HIGH. Under load the registers that take a beat every cycle dominate.
-The top should budget with the release 1.1 figures. The slow corner, where
+The top should budget with the release 1.3 figures. The slow corner, where
 a conduction-cooled part runs hot, reads lower than the typical one
 because of its lower supply, so the typical figures are the safer budget.
 
@@ -553,8 +553,8 @@ error or miss fails it:
   hold paths as on the netlist, and its slack must agree.
 
 On the netlist, OpenSTA credits an input path with the rate mux path that
-the reference register shares with the capture register, 45 ps in HIGH
-at the slow corner on r16. The buffer manager's clock shares none of it,
+the reference register shares with the capture register, 46 ps in HIGH
+at the slow corner on r23. The buffer manager's clock shares none of it,
 and the model cannot credit it, so the inputs are compared with that credit
 off. The model's setup and its hold at the inputs must lie within 50 ps of the
 netlist's. That leaves room for the one input transition at which each
@@ -570,7 +570,7 @@ or time their hold with the netlist and the SPEF.
 Each entry below gives the netlist's slack, the model's, and in brackets
 the model's less the netlist's.
 
-.. list-table:: Worst port slack in ns (r16, ``make check-views``)
+.. list-table:: Worst port slack in ns (r23, ``make check-views``)
    :header-rows: 1
 
    * - mode
@@ -581,49 +581,50 @@ the model's less the netlist's.
      - register to port, hold
    * - HIGH
      - slow
-     - 0.145 and 0.148 (+0.002)
-     - 2.395 and 2.397 (+0.001)
-     - 0.221 and 0.223 (+0.002)
-     - 0.642 and 0.720 (+0.078)
+     - 0.092 and 0.095 (+0.003)
+     - 2.631 and 2.631 (0.000)
+     - 0.163 and 0.163 (0.000)
+     - 0.595 and 0.657 (+0.062)
    * - HIGH
      - fast
-     - 2.602 and 2.603 (+0.001)
-     - 3.468 and 3.468 (0.000)
-     - 0.226 and 0.226 (0.000)
-     - 0.067 and 0.111 (+0.044)
+     - 2.641 and 2.643 (+0.002)
+     - 3.547 and 3.547 (0.000)
+     - 0.202 and 0.202 (0.000)
+     - 0.048 and 0.084 (+0.036)
    * - LOW
      - slow
-     - 4.288 and 4.292 (+0.003)
-     - 6.539 and 6.539 (0.000)
-     - 0.221 and 0.222 (+0.001)
-     - 0.642 and 0.719 (+0.078)
+     - 4.237 and 4.240 (+0.003)
+     - 6.775 and 6.774 (-0.001)
+     - 0.165 and 0.164 (0.000)
+     - 0.595 and 0.656 (+0.061)
    * - LOW
      - fast
-     - 6.746 and 6.748 (+0.002)
-     - 7.612 and 7.611 (-0.001)
-     - 0.226 and 0.225 (-0.001)
-     - 0.067 and 0.111 (+0.044)
+     - 6.786 and 6.788 (+0.002)
+     - 7.691 and 7.690 (-0.001)
+     - 0.203 and 0.203 (0.000)
+     - 0.048 and 0.083 (+0.035)
 
 The differences are taken before rounding, so they may differ by 1 ps from
-the rounded slacks. The worst ports on r16 are ``out_ready`` for setup and
-``in_data[97]`` for hold on the input side, in every mode and at both
-corners. On the output side ``out_empty[1]`` is the worst for setup and
-``out_data[97]`` for hold, at both corners. The ``scan_out`` bits are held
+the rounded slacks. The worst ports on r23 are ``in_data[1]`` for setup and
+``in_data[27]`` for hold on the input side, in every mode and at both
+corners. On the output side ``out_port[0]`` is the worst for setup and
+``out_valid`` for hold, at both corners. The ``scan_out`` bits are held
 at 0 in HIGH and LOW and have no paths, so each model has 610 port checks.
-Over all of them, setup and the hold at the inputs agree within 5 ps, and
+Over all of them, setup and the hold at the inputs agree within 7 ps, and
 the largest differences are in the hold of ``scan_en``. The hold at the
-outputs is 64 to 83 ps larger on the model at the slow corner and 36 to
-47 ps at the fast corner. The input figures of the netlist are without the
+outputs is 61 to 79 ps larger on the model at the slow corner and 35 to
+44 ps at the fast corner. The input figures of the netlist are without the
 rate mux credit. The check gives the slack with the credit, as OpenSTA
 times the hand-off SDC, for ``scan_en`` alone (see below).
 
 Note that ``scan_en`` reaches all 6,809 scan flip-flops through a buffer
 tree of six levels, so it can have the least setup slack of any input, and
 the check requires its setup and hold slack to be at least zero in every
-view. On r16 it is well clear of that. Against its stream budget in HIGH at
+view. On r23 it is clear of that. Against its stream budget in HIGH at
 the slow corner, and without the rate mux credit, its setup slack is
-1.689 ns on the netlist and 1.690 ns on the model, and 1.734 ns on the
-netlist with the credit. Its hold slack there is 0.696 and 0.701 ns.
+0.541 ns on the netlist and on the model, and 0.587 ns on the netlist with
+the credit. Its hold slack there is 0.754 and 0.761 ns. The worst of it is
+at the test enables of the clock gates, which its own buffer drives.
 ``scan_en`` is held low in HIGH and LOW, so the top can also time it as a
 constant there.
 
@@ -642,8 +643,8 @@ What was not checked
   with the capacitance scale that sign-off uses for its corner, 12% more at
   the slow corner and 12% less at the fast corner. The hand-off SDC has one
   reference register for both corners, while sign-off picks its own at each
-  corner on its scaled wires. On r16 sign-off put the slow-corner mean in
-  HIGH at 2.331 ns against 2.330 ns here.
+  corner on its scaled wires. On r23 sign-off put the slow-corner mean in
+  HIGH at 2.367 ns against 2.366 ns here.
 - DRC and LVS treat the SRAMs as black boxes.
 - Metal density was not checked. The block has filler cells in its rows
   but no metal fill, so density fill is left to the chip.
@@ -664,39 +665,39 @@ Figures for the top's budgets
      - measured
    * - core outline
      - 1,848 by 1,232 um (estimate)
-     - 1,905.12 by 1,270.08 um, die 1,924.32 by 1,285.20 um (r16)
+     - 1,905.12 by 1,270.08 um, die 1,924.32 by 1,285.20 um (r23)
    * - pin pitch on the north edge
      - about 6.4 um
-     - 6.24 or 6.72 um, 6.61 um on average (r16)
+     - 6.24 or 6.72 um, 6.61 um on average (r23)
    * - clock insertion delay, HIGH and LOW
      - at most 2.7 ns (estimate 2.4 to 2.5 ns)
-     - 2.053 to 2.613 ns in HIGH, 2.074 to 2.634 ns in LOW, slow corner,
-       extracted wires with 12% more capacitance (r16)
+     - 2.131 to 2.635 ns in HIGH, 2.135 to 2.638 ns in LOW, slow corner,
+       extracted wires with 12% more capacitance (r23)
    * - clock arrival at the stream port registers, midway
      - matched by the buffer manager's clock
-     - 2.174 to 2.408 ns in HIGH, 2.195 to 2.429 ns in LOW, slow corner
-       (r16)
+     - 2.193 to 2.459 ns in HIGH, 2.197 to 2.463 ns in LOW, slow corner
+       (r23)
    * - clock skew
      - at most 0.6 ns
-     - 0.560 ns in the clock check and 0.186 ns in sign-off's clock check
-       in HIGH, both at the slow corner (r16)
+     - 0.504 ns in the clock check and 0.212 ns in sign-off's clock check
+       in HIGH, both at the slow corner (r23)
    * - static IR drop
      - at most 3% per rail, from the TopMetal1 pins
-     - 0.215% on VDD and 0.139% on VSS fed at the assumed TopMetal2
-       crossings (r16); 0.114% on VDD and 0.116% on VSS fed over every
+     - 0.211% on VDD and 0.149% on VSS fed at the assumed TopMetal2
+       crossings (r23); 0.114% on VDD and 0.116% on VSS fed over every
        TopMetal1 pin shape (r10)
    * - TopMetal2 feed pitch
      - to be agreed with the top
      - assumed: each supply every 200 um, east to west
    * - power, HIGH workload and idle, typical corner
      - no target in the specification
-     - 57.4 mW at the workload and 9.7 mW idle (r16); release 1.0: 82.8
+     - 58.6 mW at the workload and 10.0 mW idle (r23); release 1.0: 82.8
        and 56.0 mW (r11)
    * - time from reset release to ``in_ready``
      - 260 ``eng_clk`` cycles
      - 260 cycles after reset release in the four-state check, and 261
        ``pll_clk`` cycles from the fall of ``scan_mode`` on leaving SHIFT,
-       in the final netlist (r16)
+       in the final netlist (r23)
    * - scan chain lengths
      - 16 chains within 10%
-     - 16 chains of 425 or 426 flip-flops (r16)
+     - 16 chains of 425 or 426 flip-flops (r23)

@@ -192,6 +192,21 @@ gave the same figures within 0.002 mW and 1 ps. The layout picture
 ``images/final.png`` is r23's, written by ``make image`` with its 78 spare
 groups marked.
 
+Release run
+===========
+
+``signoff run signoff/ifr_engine.toml --release`` on commit a76bc79,
+whose ``runs/signoff.csv`` is r23's record, with r23's build and the
+project's folder so that the lock applies (24 min)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  antenna      1 of 1 items passed, 88 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ifr_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``.ci/run`` on a clean clone of a76bc79 with an empty HOME ended with
+"ci: 13 passed, 0 failed".
+
 What was not done
 =================
 

@@ -19,7 +19,9 @@ on the netlist with slow and fast SDF among them. r23 is the clone of run
 r22, `make signoff` from a clean checkout of commit 54abb19, moved to
 commit bf1c1ab after r22's sign-off failed on one antenna fault. It redid
 only the last ECO round, the new antenna stage, the views and the
-checks. Release 1.3 repairs two hangs of the rewrite walk
+checks. `signoff run --release` on commit a76bc79, whose
+`runs/signoff.csv` is r23's record, with r23's build gave SIGNOFF PASS (30
+checks passed, the lock and the record among them). Release 1.3 repairs two hangs of the rewrite walk
 and lays the block out again from that RTL (see Release 1.3). The table
 gives release 1.3's figures. Release 1.2 (run r20, commit 186f4c4), 1.1
 (run r16, commit 26940c7) and 1.0 (run r10, commit 121d783) stay buildable

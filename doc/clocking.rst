@@ -200,7 +200,7 @@ Release 1.2 builds the same tree, with the gates' test enable on
 ``scan_en``. Routed and extracted, it reads 2.217 to 2.627 ns in HIGH and
 2.220 to 2.630 ns in LOW with 0.410 ns of skew (run r20). Release 1.3
 builds it again on the repaired RTL, and it reads 2.131 to 2.635 ns in
-HIGH and 2.135 to 2.638 ns in LOW with 0.504 ns of skew (run r23).
+HIGH and 2.135 to 2.638 ns in LOW with 0.504 ns of skew (run r24).
 
 Spare flops
 -----------
@@ -214,7 +214,7 @@ copies, one at a time on the routed database, and reports the spare's own
 arrival, the delay the extra load adds to the leaf's other sinks and the
 tree's insertion delay and skew with the spare on it.
 
-.. list-table:: Cost of one spare flop (run r23, HIGH, slow corner)
+.. list-table:: Cost of one spare flop (run r24, HIGH, slow corner)
    :header-rows: 1
 
    * - leaf

@@ -93,7 +93,7 @@ larger than this estimate.
    * - cell count
      - 31,000 (estimate)
      - 34,375 standard cells at 16 contexts (run r03); 31,415 by
-       sign-off's count in release 1.3 (run r23)
+       sign-off's count in release 1.3 (run r24)
    * - cell area
      - 620,000 um\ :sup:`2` (estimate)
      - 691,506 um\ :sup:`2` (run r03)
@@ -110,7 +110,7 @@ cells, so the design uses 16, the smallest accepted number and the nearest
 to the plan. Run r03 counted 34,375 cells at 16 contexts, 11% above the
 planned 31,000. Release 1.2 takes the gated registers' hold paths out
 (clocking notes, section Clock gates), and sign-off counts 31,415 cells
-in release 1.3's synthesized netlist (run r23), 1.3% above the plan, so
+in release 1.3's synthesized netlist (run r24), 1.3% above the plan, so
 the planned size stands. Nothing was cut or added to reach a count. Each context costs the
 flops of its fields and its share of the two compare ports and the select
 trees.

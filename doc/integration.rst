@@ -10,7 +10,7 @@ has a separate ``rate_sel``, which it shares with its group's buffer
 manager, and separate reset and scan connections. What the ports carry is
 in the interface description. This note gives what the top needs to place,
 feed, clock and time the block, with the figures of the release 1.3
-database (run r23).
+database (run r24).
 
 Pins
 ====
@@ -58,7 +58,7 @@ into the block from the die edge. The pins sit on the 0.48 um Metal2 track
 grid, so their spacing on the north edge alternates between 6.24 and
 6.72 um.
 
-.. list-table:: Pin positions on the r23 database (centres, die origin at the south-west corner)
+.. list-table:: Pin positions on the r24 database (centres, die origin at the south-west corner)
    :header-rows: 1
 
    * - edge
@@ -113,7 +113,7 @@ as the engine.
 
 The neighbouring block's budget takes the engine's insertion delay, from
 its clock pins to every flip-flop and SRAM, as at most 2.7 ns in HIGH and
-LOW. On the routed r23 database the clock check (``make check-clock``, on
+LOW. On the routed r24 database the clock check (``make check-clock``, on
 the slow-corner SPEF with 12% more capacitance) measured 2.131 to 2.635 ns
 in HIGH and 2.135 to 2.638 ns in LOW, with 0.504 ns of skew. Sign-off's
 clock check on the same database reported a mean arrival of 2.367 ns and
@@ -124,7 +124,7 @@ engine registers. Each register counts midway between its early and late
 arrival, with the 5% derates, from a ``pll_clk`` or ``pll_div2_clk`` edge
 at the block's pin.
 
-.. list-table:: Arrival of the clock at the engine registers (r23, ``make views``, extracted SPEF)
+.. list-table:: Arrival of the clock at the engine registers (r24, ``make views``, extracted SPEF)
    :header-rows: 1
 
    * - mode
@@ -198,11 +198,11 @@ arrival lies nearest the mean of all registers at both corners.
      - 16.0, 0.3
      - 16.0, -0.3
 
-On r23 the reference register is ``u_lookup.u_context.contexts[80]_reg``,
+On r24 the reference register is ``u_lookup.u_context.contexts[80]_reg``,
 a bit of the context table, in all three modes. OpenSTA takes its late arrival for the
 maximum delays and its early arrival for the minimum ones.
 
-.. list-table:: Arrival at the reference register (r23)
+.. list-table:: Arrival at the reference register (r24)
    :header-rows: 1
 
    * - mode
@@ -218,7 +218,7 @@ maximum delays and its early arrival for the minimum ones.
      - 2.064 and 2.339
      - 0.871 and 0.998
 
-For example, on r23 in HIGH at the slow corner an input launched by the
+For example, on r24 in HIGH at the slow corner an input launched by the
 buffer manager must reach the engine's pin no later than
 2.522 + 2.909 = 5.431 ns after the ``pll_clk`` edge at the block's pin, and
 no earlier than 2.210 + 0.3 = 2.510 ns after it.
@@ -240,7 +240,7 @@ initialization has written all 256 addresses of each table macro,
 ``in_ready`` and ``out_valid`` are low. ``in_ready`` is first seen high after
 the 260th rising edge of ``eng_clk`` that follows the rise of ``rst_n``
 (interface description, section Reset, initialization and test mode). On
-the r23 final netlist the four-state check saw ``in_ready`` rise 260 cycles
+the r24 final netlist the four-state check saw ``in_ready`` rise 260 cycles
 after the release of reset. The scan shift check counted 261 ``pll_clk``
 cycles on leaving SHIFT, which passes through the same reset. It counts
 from the fall of ``scan_mode``, one cycle before the rise of ``rst_n``, and
@@ -266,7 +266,7 @@ streams idle:
    bound for the switch, before it offers beats again.
 
 The rate mux stops the running clock, low, before it starts the other, so
-``eng_clk`` never has a phase under 3.6 ns. On the r23 final netlist with
+``eng_clk`` never has a phase under 3.6 ns. On the r24 final netlist with
 slow-corner SDF delays the switch took 2.48 slow cycles to LOW and 2.40
 back, and the shortest phase was 3.619 ns (``make
 check-rate-switch-netlist``).
@@ -303,7 +303,7 @@ Scan
 ====
 
 There are 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, each of 425
-or 426 flip-flops on r23 (6,809 in all). The rate mux and the reset
+or 426 flip-flops on r24 (6,809 in all). The rate mux and the reset
 synchronizers are not on the chains.
 
 .. list-table::
@@ -362,7 +362,7 @@ north to south over the core. Each supply has a strap every 75.6 um, and
 the two supplies alternate 37.8 um apart. The block uses no TopMetal2, and
 its LEF leaves TopMetal1 free between the straps.
 
-.. list-table:: Supply straps (r23)
+.. list-table:: Supply straps (r24)
    :header-rows: 1
 
    * - supply
@@ -390,7 +390,7 @@ lower edge and the first ``VSS`` strap 200 um above it. Each such strap
 connects to every TopMetal1 strap of its supply that it crosses. That gives
 154 feed points on ``VDD`` and 156 on ``VSS``, which sign-off takes as the
 supply sources (``signoff/ifr_engine.feeds.toml``, written by ``make
-feed-points``). On the release 1.3 database (run r23), at its workload
+feed-points``). On the release 1.3 database (run r24), at its workload
 power of 58.6 mW, sign-off measured 0.211% (2.53 mV) of static drop on
 ``VDD`` and 0.149% (1.78 mV) on ``VSS`` at that pitch. With every strap fed
 over its whole length, the release 1.0 database gave 0.114% (run r10). A
@@ -429,9 +429,9 @@ Leakage is under 0.1 mW at either corner, so the slow corner reads lower
 with its lower supply.
 
 Release 1.3, with the register clock gates of release 1.1, gave by the
-same check (run r23, the released database):
+same check (run r24, the released database):
 
-.. list-table:: Power of release 1.3 in mW (r23)
+.. list-table:: Power of release 1.3 in mW (r24)
    :header-rows: 1
 
    * - load
@@ -554,7 +554,7 @@ error or miss fails it:
 
 On the netlist, OpenSTA credits an input path with the rate mux path that
 the reference register shares with the capture register, 46 ps in HIGH
-at the slow corner on r23. The buffer manager's clock shares none of it,
+at the slow corner on r24. The buffer manager's clock shares none of it,
 and the model cannot credit it, so the inputs are compared with that credit
 off. The model's setup and its hold at the inputs must lie within 50 ps of the
 netlist's. That leaves room for the one input transition at which each
@@ -570,7 +570,7 @@ or time their hold with the netlist and the SPEF.
 Each entry below gives the netlist's slack, the model's, and in brackets
 the model's less the netlist's.
 
-.. list-table:: Worst port slack in ns (r23, ``make check-views``)
+.. list-table:: Worst port slack in ns (r24, ``make check-views``)
    :header-rows: 1
 
    * - mode
@@ -605,7 +605,7 @@ the model's less the netlist's.
      - 0.048 and 0.083 (+0.035)
 
 The differences are taken before rounding, so they may differ by 1 ps from
-the rounded slacks. The worst ports on r23 are ``in_data[1]`` for setup and
+the rounded slacks. The worst ports on r24 are ``in_data[1]`` for setup and
 ``in_data[27]`` for hold on the input side, in every mode and at both
 corners. On the output side ``out_port[0]`` is the worst for setup and
 ``out_valid`` for hold, at both corners. The ``scan_out`` bits are held
@@ -620,7 +620,7 @@ times the hand-off SDC, for ``scan_en`` alone (see below).
 Note that ``scan_en`` reaches all 6,809 scan flip-flops through a buffer
 tree of six levels, so it can have the least setup slack of any input, and
 the check requires its setup and hold slack to be at least zero in every
-view. On r23 it is clear of that. Against its stream budget in HIGH at
+view. On r24 it is clear of that. Against its stream budget in HIGH at
 the slow corner, and without the rate mux credit, its setup slack is
 0.541 ns on the netlist and on the model, and 0.587 ns on the netlist with
 the credit. Its hold slack there is 0.754 and 0.761 ns. The worst of it is
@@ -643,7 +643,7 @@ What was not checked
   with the capacitance scale that sign-off uses for its corner, 12% more at
   the slow corner and 12% less at the fast corner. The hand-off SDC has one
   reference register for both corners, while sign-off picks its own at each
-  corner on its scaled wires. On r23 sign-off put the slow-corner mean in
+  corner on its scaled wires. On r24 sign-off put the slow-corner mean in
   HIGH at 2.367 ns against 2.366 ns here.
 - DRC and LVS treat the SRAMs as black boxes.
 - Metal density was not checked. The block has filler cells in its rows
@@ -665,39 +665,39 @@ Figures for the top's budgets
      - measured
    * - core outline
      - 1,848 by 1,232 um (estimate)
-     - 1,905.12 by 1,270.08 um, die 1,924.32 by 1,285.20 um (r23)
+     - 1,905.12 by 1,270.08 um, die 1,924.32 by 1,285.20 um (r24)
    * - pin pitch on the north edge
      - about 6.4 um
-     - 6.24 or 6.72 um, 6.61 um on average (r23)
+     - 6.24 or 6.72 um, 6.61 um on average (r24)
    * - clock insertion delay, HIGH and LOW
      - at most 2.7 ns (estimate 2.4 to 2.5 ns)
      - 2.131 to 2.635 ns in HIGH, 2.135 to 2.638 ns in LOW, slow corner,
-       extracted wires with 12% more capacitance (r23)
+       extracted wires with 12% more capacitance (r24)
    * - clock arrival at the stream port registers, midway
      - matched by the buffer manager's clock
      - 2.193 to 2.459 ns in HIGH, 2.197 to 2.463 ns in LOW, slow corner
-       (r23)
+       (r24)
    * - clock skew
      - at most 0.6 ns
      - 0.504 ns in the clock check and 0.212 ns in sign-off's clock check
-       in HIGH, both at the slow corner (r23)
+       in HIGH, both at the slow corner (r24)
    * - static IR drop
      - at most 3% per rail, from the TopMetal1 pins
      - 0.211% on VDD and 0.149% on VSS fed at the assumed TopMetal2
-       crossings (r23); 0.114% on VDD and 0.116% on VSS fed over every
+       crossings (r24); 0.114% on VDD and 0.116% on VSS fed over every
        TopMetal1 pin shape (r10)
    * - TopMetal2 feed pitch
      - to be agreed with the top
      - assumed: each supply every 200 um, east to west
    * - power, HIGH workload and idle, typical corner
      - no target in the specification
-     - 58.6 mW at the workload and 10.0 mW idle (r23); release 1.0: 82.8
+     - 58.6 mW at the workload and 10.0 mW idle (r24); release 1.0: 82.8
        and 56.0 mW (r11)
    * - time from reset release to ``in_ready``
      - 260 ``eng_clk`` cycles
      - 260 cycles after reset release in the four-state check, and 261
        ``pll_clk`` cycles from the fall of ``scan_mode`` on leaving SHIFT,
-       in the final netlist (r23)
+       in the final netlist (r24)
    * - scan chain lengths
      - 16 chains within 10%
-     - 16 chains of 425 or 426 flip-flops (r23)
+     - 16 chains of 425 or 426 flip-flops (r24)

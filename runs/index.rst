@@ -6,7 +6,7 @@ Each row is one run of the flow on the full design, with the figures of
 its last stage. The RTL was frozen at commit 9627f63, with a die of
 1,924.32 by 1,285.20 um (2,473,136 um2) at 52% utilization, and r08 to
 r10 run the closure change set of commit 9237142 on the same die, r12
-to r16 the gated RTL of release 1.1 on it, and r22 and r23 the repaired RTL
+to r16 the gated RTL of release 1.1 on it, and r22 to r24 the repaired RTL
 of release 1.3. Slack is at the slow corner in the high mode unless the
 record says otherwise. Cell area is of the standard cells, placed (r03,
 r04) or synthesized (r01, r02). A record of each run that decided something is
@@ -250,7 +250,7 @@ beside this file.
      - ``r22_release_1_3_signoff.rst``
    * - r23
      - bf1c1ab (r22's clone moved)
-     - the antenna stage and ``make signoff`` again: SIGNOFF PASS and all 29 own checks with their negative runs; release 1.3
+     - the antenna stage and ``make signoff`` again: SIGNOFF PASS and all 29 own checks with their negative runs
      - +0.220 (sign-off, every mode and corner)
      - 0
      - +0.039 (sign-off, every mode and corner)
@@ -258,6 +258,17 @@ beside this file.
      - 0 (DRC, the kit's main rules)
      - 932,578
      - ``r22_release_1_3_signoff.rst``
+   * - r24
+     - ae796e5
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS and all 29 own
+       checks with their negative runs, the same final DEF as r23; release 1.3
+     - +0.220 (sign-off, every mode and corner)
+     - 0
+     - +0.039 (sign-off, every mode and corner)
+     - 0
+     - 0 (DRC, the kit's main rules)
+     - 932,578
+     - ``r24_release_1_3_clean_signoff.rst``
 
 The pictures in ``images/`` are written by ``flow/lib/image.tcl``
 (``make place`` for ``placed.png``, ``make image`` for ``final.png``).

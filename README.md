@@ -13,43 +13,39 @@ scan, all on one layout.
 
 ![routed layout](runs/images/final.png)
 
-Release 1.3 is signed off. Run r23 gave SIGNOFF PASS and passed every own
-check and each of its negative runs, the rate switch and four-state runs
-on the netlist with slow and fast SDF among them. r23 is the clone of run
-r22, `make signoff` from a clean checkout of commit 54abb19, moved to
-commit bf1c1ab after r22's sign-off failed on one antenna fault. It redid
-only the last ECO round, the new antenna stage, the views and the
-checks. `signoff run --release` on commit a76bc79, whose
-`runs/signoff.csv` is r23's record, with r23's build gave SIGNOFF PASS (30
-checks passed, the lock and the record among them). Release 1.3 repairs two hangs of the rewrite walk
-and lays the block out again from that RTL (see Release 1.3). The table
-gives release 1.3's figures. Release 1.2 (run r20, commit 186f4c4), 1.1
-(run r16, commit 26940c7) and 1.0 (run r10, commit 121d783) stay buildable
-from their commits. The picture is of run r23, with its 78 spare groups
-boxed in red.
+Release 1.3 is signed off. Run r24, `make signoff` from a clean checkout
+of commit ae796e5, gave SIGNOFF PASS in all three modes on its one routed
+database and passed every own check and each of its negative runs, the
+rate switch and four-state runs on the netlist with slow and fast SDF
+among them. Release 1.3
+repairs two hangs of the rewrite walk and lays the block out again from
+that RTL (see Release 1.3). The table gives release 1.3's figures.
+Release 1.2 (run r20, commit 186f4c4), 1.1 (run r16, commit 26940c7) and
+1.0 (run r10, commit 121d783) stay buildable from their commits. The
+picture is of run r24, with its 78 spare groups boxed in red.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup slack, high mode, slow corner, 5% OCV, extracted | 0 | +0.220 ns; +0.209 ns in release 1.2 | r23, sign-off |
-| setup slack, low and shift modes, slow corner | 0 | +2.833 ns | r23, sign-off |
-| hold slack, every mode, slow and fast | 0 | +0.039 ns (fast corner) | r23, sign-off |
-| slew, capacitance and fanout limits | none over | none over at any corner; worst slew 0.507 ns of 0.595, worst load 253 fF of 300, clock slew 60.1 ps of 150 (typical) | r23, sign-off |
-| first-beat latency, IN to OUT register | at most 9 cycles | 8 cycles | r23, bench run workload |
-| last-beat latency, with the new CRC | at most 11 cycles | 9 cycles | r23, bench run workload |
-| sustained throughput, line bytes | at least 1,700 MB/s | 2,241 MB/s | r23, bench run workload |
-| outline | 1.5:1 rectangle | core 1,905.12 by 1,270.08 um (1.500), die 1,924.32 by 1,285.20 um, fixed at RTL freeze | r06 to r23 |
-| starting utilization | 52% | 52.08% at RTL freeze, which sized the outline (r06); 52.80% at the floorplan and 56.89% placed with release 1.3's RTL on that outline | r06, r23 |
-| size | about 31,000 cells planned (62,000 ceiling) | 31,415 cells synthesized at `VF_CONTEXTS` = 16, by sign-off's count; 932,578 um2 of cells placed, spares among them | r23 |
-| coverage of the RTL | 90% of lines and branches | 100% of lines and branches | r23, sign-off |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 (28 of 30 and 18 of 20 by the locked bench alone, which is what binds at a release) | r23, sign-off |
-| clock insertion delay and skew, high and low | at most 2.7 ns and 0.6 ns | 2.131 to 2.635 ns (high), 2.135 to 2.638 ns (low), skew 0.504 ns, on the slow-corner SPEF with 12% more capacitance | r23, `make check-clock` |
-| static IR drop | at most 3% per rail | 0.211% at worst, fed at the crossings of an assumed TopMetal2 grid, each supply every 200 um | r23, sign-off |
-| rate switch, RTL and netlist | within 8 slow cycles, no phase under 3.6 ns, frames match the model | RTL: 2.46 and 2.38 cycles, 3.636 ns; final netlist with slow-corner SDF: 2.48 and 2.40 cycles, 3.619 ns; with fast-corner SDF: 2.46 and 2.38 cycles, 3.629 ns; 33 frames match the model in each | r23, `make check-rate-switch check-rate-switch-netlist check-rate-switch-netlist-fast` |
-| no unknown control output after reset | none | none on the RTL and none on the final netlist with slow- and fast-corner SDF (`in_ready` after 260 cycles) | r23, `make check-four-state check-four-state-netlist check-four-state-netlist-fast` |
-| scan | 16 chains within 10% | 16 chains of 425 or 426 flops (6,809), every chain shifts on the final netlist, `scan_out` gated by `scan_mode` | r23, `make check-scan check-floorplan` |
-| DRC and LVS | clean | clean: the kit's main DRC rules and LVS (the SRAMs are black boxes, density was not checked) | r23, sign-off |
-| power, HIGH workload, typical corner (release 1.1 goal) | at most 66.2 mW, 20% under release 1.0 (no target in the specification) | 58.6 mW; 82.8 mW in release 1.0 | r23, sign-off |
-| power, HIGH idle, typical corner (release 1.1 goal) | at most 28.0 mW, half of release 1.0's 56.0 mW | 10.0 mW | r23, `make power` |
+| setup slack, high mode, slow corner, 5% OCV, extracted | 0 | +0.220 ns; +0.209 ns in release 1.2 | r24, sign-off |
+| setup slack, low and shift modes, slow corner | 0 | +2.833 ns | r24, sign-off |
+| hold slack, every mode, slow and fast | 0 | +0.039 ns (fast corner) | r24, sign-off |
+| slew, capacitance and fanout limits | none over | none over at any corner; worst slew 0.507 ns of 0.595, worst load 253 fF of 300, clock slew 60.1 ps of 150 (typical) | r24, sign-off |
+| first-beat latency, IN to OUT register | at most 9 cycles | 8 cycles | r24, bench run workload |
+| last-beat latency, with the new CRC | at most 11 cycles | 9 cycles | r24, bench run workload |
+| sustained throughput, line bytes | at least 1,700 MB/s | 2,241 MB/s | r24, bench run workload |
+| outline | 1.5:1 rectangle | core 1,905.12 by 1,270.08 um (1.500), die 1,924.32 by 1,285.20 um, fixed at RTL freeze | r06 to r24 |
+| starting utilization | 52% | 52.08% at RTL freeze, which sized the outline (r06); 52.80% at the floorplan and 56.89% placed with release 1.3's RTL on that outline | r06, r24 |
+| size | about 31,000 cells planned (62,000 ceiling) | 31,415 cells synthesized at `VF_CONTEXTS` = 16, by sign-off's count; 932,578 um2 of cells placed, spares among them | r24 |
+| coverage of the RTL | 90% of lines and branches | 100% of lines and branches | r24, sign-off |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 (28 of 30 and 18 of 20 by the locked bench alone, which is what binds at a release) | r24, sign-off |
+| clock insertion delay and skew, high and low | at most 2.7 ns and 0.6 ns | 2.131 to 2.635 ns (high), 2.135 to 2.638 ns (low), skew 0.504 ns, on the slow-corner SPEF with 12% more capacitance | r24, `make check-clock` |
+| static IR drop | at most 3% per rail | 0.211% at worst, fed at the crossings of an assumed TopMetal2 grid, each supply every 200 um | r24, sign-off |
+| rate switch, RTL and netlist | within 8 slow cycles, no phase under 3.6 ns, frames match the model | RTL: 2.46 and 2.38 cycles, 3.636 ns; final netlist with slow-corner SDF: 2.48 and 2.40 cycles, 3.619 ns; with fast-corner SDF: 2.46 and 2.38 cycles, 3.629 ns; 33 frames match the model in each | r24, `make check-rate-switch check-rate-switch-netlist check-rate-switch-netlist-fast` |
+| no unknown control output after reset | none | none on the RTL and none on the final netlist with slow- and fast-corner SDF (`in_ready` after 260 cycles) | r24, `make check-four-state check-four-state-netlist check-four-state-netlist-fast` |
+| scan | 16 chains within 10% | 16 chains of 425 or 426 flops (6,809), every chain shifts on the final netlist, `scan_out` gated by `scan_mode` | r24, `make check-scan check-floorplan` |
+| DRC and LVS | clean | clean: the kit's main DRC rules and LVS (the SRAMs are black boxes, density was not checked) | r24, sign-off |
+| power, HIGH workload, typical corner (release 1.1 goal) | at most 66.2 mW, 20% under release 1.0 (no target in the specification) | 58.6 mW; 82.8 mW in release 1.0 | r24, sign-off |
+| power, HIGH idle, typical corner (release 1.1 goal) | at most 28.0 mW, half of release 1.0's 56.0 mW | 10.0 mW | r24, `make power` |
 
 ## Status
 
@@ -62,7 +58,7 @@ clock tree behind the rate mux and the test mux for all three modes, with
 each gate copied beside its flops, global and detailed routing on Metal2
 to Metal5, antenna repair, fill with decap cells, ECO rounds on wires
 extracted as sign-off extracts them, and an antenna stage that mends what
-the rounds leave (run r23).
+the rounds leave (run r24).
 `signoff/pending` holds one row of the project's own, the hold delay cells
 (see Release 1.3).
 
@@ -98,7 +94,7 @@ Points for the user of the block:
   sign-off's, so the flow errs on the safe side.
 - Sign-off feeds the supplies at the crossings of an assumed TopMetal2
   grid, each supply every 200 um (154 and 156 points), and reads 0.211%
-  of static drop on release 1.3 (run r23). The integration notes state the
+  of static drop on release 1.3 (run r24). The integration notes state the
   assumption. The SPEF views carry the corner's capacitance scale on the
   kit's one, nominal, set of extraction rules.
 - `VF_CONTEXTS` is 16, the accepted value nearest the planned size, since
@@ -144,12 +140,11 @@ and spare groups of release 1.2. What changed:
   ahead of a cut list.
 - An antenna stage after the ECO rounds (commit bf1c1ab,
   `flow/ifr_engine/antenna.tcl`). The ECO rounds take all fill out for
-  their antenna repair and route the whole block again, and on run r22
-  that left one gate net at a ratio of 202.96 against 200, which failed
-  sign-off. The stage takes out only the fill round each faulty pin, adds
-  diodes, routes and fails if a fault remains.
+  their antenna repair and route the whole block again, which can leave
+  a new antenna fault. The stage takes out only the fill round each
+  faulty pin, adds diodes, routes and fails if a fault remains.
 
-| figure | release 1.2 (r20) | release 1.3 (r23) | how measured |
+| figure | release 1.2 (r20) | release 1.3 (r24) | how measured |
 |---|---|---|---|
 | setup, hold at sign-off, every mode and corner | +0.209, +0.032 ns | +0.220, +0.039 ns | sign-off |
 | power, HIGH workload, typical and slow | 57.4, 46.8 mW | 58.6, 47.8 mW | `make power` |
@@ -172,10 +167,7 @@ and spare groups of release 1.2. What changed:
 All power figures come from sign-off's power check on the routed netlist
 with extracted wires and the bench's activity, with the kit's typical and
 slow SRAM models. `make power`, `make spare-clock` and the fill report ran
-on r23's final database. On r22's database, before the antenna stage,
-the clock check and the spare check gave the same figures but for the
-LOW clock's latest sink (2.639 ns), `make spare-clock` differed by at most
-1 ps and `make power` by at most 0.002 mW.
+on r24's final database.
 
 Open:
 
@@ -184,17 +176,13 @@ Open:
   tree settings.
 - Each ECO round takes all fill out and puts it back, so its antenna
   rounds route the whole block again, and this can leave a new antenna
-  fault (r22). The antenna stage now mends such a fault round its pins,
+  fault. The antenna stage mends such a fault round its pins,
   but the rounds still take about 20 minutes each.
 - Using a spare of channel A takes that kind out of 150 um reach of part
   of the channel, since the channel has one row of groups.
 - The scan capture check runs with zero delay.
-- No clean `make signoff` was run at commit bf1c1ab. r23 redid the stages
-  whose inputs changed between 54abb19 and bf1c1ab, and the stages before
-  them have the same input content at both commits, but the rebuild from
-  bf1c1ab alone is not shown.
 
-Release 1.3 rebuilds from its commit: check out bf1c1ab and run `make
+Release 1.3 rebuilds from its commit: check out ae796e5 and run `make
 signoff`. Its final database, `build/ifr_engine/final.odb`, replaces
 release 1.2's as the start of the next change on the metal and via layers
 alone. The tree holds no script or patch of an earlier metal-only change,
@@ -432,7 +420,7 @@ Verilator 5, Icarus Verilog, KLayout with its Python module (named by
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off of the design description, bench, coverage and mutants, the own rate-switch, four-state and read-zero checks on the RTL, the flow through placement, the early sign-off on the placed database, the floorplan and scan check, and the spare check on the spare stage's database |
-| `make signoff` | everything below from a clean checkout, the full sign-off run with `--record` and every own check (2 h 48 min for r10, 1 h 34 min for r16, 3 h 57 min for r22, most of it in the detailed router) |
+| `make signoff` | everything below from a clean checkout, the full sign-off run with `--record` and every own check (2 h 48 min for r10, 1 h 34 min for r16, 3 h 21 min for r24, most of it in the detailed router) |
 | `make synth floorplan place` | synthesis with scan flops, outline, macros, pins and power grid, placement with timing in all three modes |
 | `make scan spares cts grt` | chain stitching, the spare groups, clock tree with repair at both corners, global route with repair |
 | `make route eco gds` | detailed route with antenna repair and fill (decap cells among it), the ECO rounds of `flow/ifr_engine/eco_settings.tcl` on wires extracted as sign-off extracts them, the antenna stage that mends what the rounds leave round the faulty pins alone, GDS |

@@ -97,7 +97,14 @@ image`` with its 78 spare groups marked.
 Release run
 ===========
 
-RELEASE_RUN
+``signoff run signoff/ifr_engine.toml --release`` on commit 16cbb28,
+whose ``runs/signoff.csv`` is r24's record, with r24's build and the
+project's folder so that the lock applies (22 min)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  antenna      1 of 1 items passed, 107 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ifr_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 What was not done
 =================

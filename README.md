@@ -17,12 +17,14 @@ Release 1.3 is signed off. Run r24, `make signoff` from a clean checkout
 of commit ae796e5, gave SIGNOFF PASS in all three modes on its one routed
 database and passed every own check and each of its negative runs, the
 rate switch and four-state runs on the netlist with slow and fast SDF
-among them. Release 1.3
-repairs two hangs of the rewrite walk and lays the block out again from
-that RTL (see Release 1.3). The table gives release 1.3's figures.
-Release 1.2 (run r20, commit 186f4c4), 1.1 (run r16, commit 26940c7) and
-1.0 (run r10, commit 121d783) stay buildable from their commits. The
-picture is of run r24, with its 78 spare groups boxed in red.
+among them. `signoff run --release` on commit 16cbb28, whose
+`runs/signoff.csv` is r24's record, with r24's build gave SIGNOFF PASS (30
+checks passed, the lock and the record among them). Release 1.3 repairs
+two hangs of the rewrite walk and lays the block out again from that RTL
+(see Release 1.3). The table gives release 1.3's figures. Release 1.2 (run
+r20, commit 186f4c4), 1.1 (run r16, commit 26940c7) and 1.0 (run r10,
+commit 121d783) stay buildable from their commits. The picture is of run
+r24, with its 78 spare groups boxed in red.
 
 | target | specification | measured | run |
 |---|---|---|---|

@@ -106,6 +106,9 @@ project's folder so that the lock applies (22 min)::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS ifr_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+``.ci/run`` on a clean clone of 20b97dd with an empty HOME ended with
+"ci: 13 passed, 0 failed" in 17 min.
+
 What was not done
 =================
 
